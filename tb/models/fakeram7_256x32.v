@@ -1,0 +1,25 @@
+// Behavioural model of fakeram7_256x32 for simulation
+
+module fakeram7_256x32 (
+  output reg  [31:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [31:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  // Read returns the old word on a write edge; a disabled edge leaves the output unknown
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
