@@ -1,0 +1,279 @@
+Forssa-HXC cross-connect specification
+======================================
+
+Forssa-HXC is the hybrid TDM and packet cross-connect of a converged OTN and
+packet transport chip, built in ASAP7 for 1.35 GHz at the slow corner (SS,
+0.63 V, 100 C). It switches eight 256-bit client streams. The top level,
+``hxc_top``, holds eight copies of one hardened partition, ``hxc_slice``,
+around a central spine. Each slice owns one ingress, one shared-memory bank and
+one egress. The spine owns the frame timer, the calendar arbiter, the cell
+scheduler, the 8x8 crossbar, the AHB-Lite programming port and the stations of
+the long buses.
+
+Every port, register, word format and pipeline offset is given in the
+Forssa-HXC interface document. This page gives the design around it: the data
+flow, the clocks and resets, the floorplan and the budgets that follow from
+them.
+
+Sizing parameter
+----------------
+
+``NUM_SLICES`` sets the number of slices (planned 8, accepted 4 to 8). The
+throughput scales with it. The ports of all eight slices stay at the top, so a
+smaller build keeps its pinout.
+
+The first synthesis counted the cells of each level, and ``NUM_SLICES`` was
+set to the value in range that comes nearest 268,000 cells in all (8 slices
+plus the top). The count and the choice are kept in the table below.
+
+===========================  ===========  =================================
+Item                         Cells        Source
+===========================  ===========  =================================
+Slice, synthesized           see runs/    first synthesis of ``hxc_slice``
+Top own logic, synthesized   see runs/    first synthesis of ``hxc_top``
+``NUM_SLICES``               8            nearest 268,000 in the range
+===========================  ===========  =================================
+
+Data flow
+---------
+
+An ingress word carries 256 bits with a 32-bit tag in its top bits. The tag
+marks the word as a TDM slot word, with its slot number and frame parity, or as
+a 32-byte cell, with its egress number. The ingress adds a SEC-DED (72,64) code
+to each 64-bit lane, so the bank stores 288-bit words.
+
+The bank holds 1,024 words in four sub-banks of 256. Each sub-bank is two
+``fakeram_256x128`` macros for data and one ``fakeram7_256x32`` for the check
+bits. Sub-banks 0 and 1 are the two TDM pages, and sub-banks 2 and 3 hold one
+cell ring per egress, split into an even and an odd half. The bank takes one
+write and one read per cycle, always in different sub-banks, so no access ever
+waits.
+
+In each slot the calendar arbiter takes the eight egresses' calendar entries as
+fixed bank-egress pairs. The cell scheduler then matches the free egresses with
+the free banks that hold cells for them, from 64 occupancy counters and eight
+credit counters. The grants become read commands to the banks, and the read
+words cross the 8x8 crossbar to the egresses, which correct single-bit errors
+and drive the line.
+
+One word per slice per cycle gives 8 x 256 bit x 1.35 GHz = 2.76 Tb/s. With
+half of every calendar given to TDM, the cells must fill at least 85% of the
+free slots, which gives at least 2.56 Tb/s at the egress ports.
+
+TDM latency
+~~~~~~~~~~~
+
+Every bank-egress pair passes the same eleven registers from the arbiter's
+grant to the egress output register, so the latency is 10 cycles for every
+pair and never depends on cell load, as in the time-slot arbitration of A
+Shared Scratchpad Memory with Synchronization Support (section IV). Outer-row
+slices have longer wires, not more registers. The limit is 11 cycles, which
+leaves room for one more station if the layout needs it.
+
+The stages at 0.740 ns are budgeted as follows, with 22 ps of setup
+uncertainty and 5% derate.
+
+=====================================  ========================================
+Stage                                  Content
+=====================================  ========================================
+grant to command station               spine centre to the column, about 130 um
+command station to slice command       up to 200 um of M7 over an inner slice
+register
+command register to macro pins         ring-head multiplexer and about 100 um to
+                                       the macro row; no adder before the pins
+macro to read-data register            218 ps macro output, sub-bank select,
+                                       about 100 um to the fabric edge
+read-data register to data station     fabric edge to the spine column
+data station to crossbar input         column to spine centre
+crossbar input to output register      8:1 multiplexer of 288 bits
+crossbar output to egress station      spine centre to the target column
+egress station to slice input          up to 200 um of M7 over an inner slice
+register
+slice input to egress output           ECC decode and correction, and up to
+register                               120 um from the egress pins to the line
+                                       edge
+=====================================  ========================================
+
+Calendar and scheduler
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice reads its calendar entry 8 slots ahead of the arbiter, so the entry
+passes the slice edge, a station and three spine stages before the two-cycle
+matching. The matching is a wrapped wavefront over the eight diagonals of the
+request matrix. Because it takes two cycles, a request reserves its ring count
+and its egress credit until the grant, and an ungranted request returns them.
+The start diagonal moves one step per slot and one more at every frame, so no
+calendar can lock a flow out.
+
+Programming
+~~~~~~~~~~~
+
+The AHB-Lite slave runs on ``clk_ahb`` (500 MHz). It decodes the whole address
+map, answers unmapped addresses with ERROR at once, and hands each core
+transfer to ``clk_core`` by a four-phase handshake. The configuration master in
+the core domain sends the request through the stations to the slice or the
+spine registers and waits for the response.
+
+Clocks
+------
+
+===========  ========  ==================================================
+Clock        Period    Use
+===========  ========  ==================================================
+clk_core     0.740 ns  the whole data path, both levels
+clk_ahb      2.0 ns    the AHB-Lite slave and its side of the handshake
+shift        10 ns     every clock in scan shift (mode ``shift``)
+===========  ========  ==================================================
+
+``clk_ahb`` is asynchronous to ``clk_core``. Only the handshake crosses
+between them: the request, the acknowledge and core-ready each pass a two-flop
+synchronizer, and the address, data and read data are held stable in registers
+while the request or acknowledge is high.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind one wrapper, with the test
+enable tied to ``test_mode``. They gate the wide data registers on their valid
+bits. The SRAM clock pins hang on the register tree.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ahb_n`` assert asynchronously at the top. Each passes
+one reset synchronizer. The core reset then passes two station registers to
+each slice's ``rst_core_n`` port, where the slice registers it once more, and
+the spine's own core logic takes its reset from a chain of the same depth. So
+every core register enters and leaves reset on one edge. ``test_mode``
+bypasses both synchronizers. Every other register uses a synchronous reset or
+none, because ASAP7's scan flops have no asynchronous reset.
+
+The behaviour of each reset alone is given in the interface document. After a
+core reset the slice clears both pages and both connection memories in 256
+cycles before it accepts a word or a connection-memory access.
+
+Scan
+----
+
+Full scan has chains by clock domain with no lockup latches: 8 chains in each
+slice and 16 in the spine, each of at most 1,000 flops. The scan ports are
+declared in the RTL, and their outputs are tied low there. The layout swaps the
+flops for scan flops after the floorplan and stitches the chains by location
+after the first global placement. No chain ends on a synchronizer's first
+stage. ``scan_en`` is distributed by a buffer tree.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice outline is fixed at RTL freeze for 56% utilization, counted as placed
+standard cells (with taps and buffers) plus macros over the core area. The
+macros take 13,342 um2:
+
+=====================  =====  ==================  ===========
+Macro                  Count  Size (um)           Area (um2)
+=====================  =====  ==================  ===========
+fakeram_256x128        8      16.72 x 84.0        11,236
+fakeram7_256x32        6      8.36 x 42.0         2,107
+=====================  =====  ==================  ===========
+
+The twelve bank macros form one row along the north edge in sub-bank order,
+pins facing west, and take 8 x 16.72 + 4 x 8.36 = 167.2 um of the row. A
+260 um wide slice then leaves (260 - 167.2) / 12 = 7.7 um of pin channel
+beside each macro. A 256x128 macro has 267 signal pins on its west edge, and
+the channel gives about 214 vertical M3 tracks and 160 M5 tracks, so the pins
+fan out on both. The two connection memories sit at the east edge next to the
+fabric edge. The logic fills the band below the macro row, 44 um tall in a
+128 um slice, with the ingress and egress near the west edge and the read
+engine near the fabric edge.
+
+With 29,000 cells of about 0.14 um2 (4,000 um2 with taps and buffers), 56%
+gives a core of (13,342 + 4,000) / 0.56 = 31,000 um2, close to the first
+estimate of 260 x 128 um = 33,280 um2. The outline follows from the placed
+count at RTL freeze.
+
+Pins by edge, unmirrored:
+
+===========  =================================================  ======
+Edge         Ports                                              Pins
+===========  =================================================  ======
+West         ``ing_*``, ``egr_*`` (line)                        520
+South        ``fab_*``, clock, reset, scan, ``test_mode``       about 720
+===========  =================================================  ======
+
+The egress data pins (``fab_egr_*``) sit at the west end of the south edge,
+because the ECC stage closes only when they lie within about 120 um of the line
+edge.
+
+Slice signals use M1 to M6. A third of the M6 tracks, spread evenly over the
+whole slice, is blocked for the top's trunks, so the macro pin channels and the
+logic band both keep two thirds of their M6. Supply straps use M5 and M6, and
+the supply pins are on M6.
+
+Top
+~~~
+
+==========  ====================  =========================================
+Row         West column           East column (mirrored about Y)
+==========  ====================  =========================================
+Upper       slice 0, R0           slice 1, MY
+outer
+Upper       slice 2, R0           slice 3, MY
+inner
+Spine       AHB, reset and        crossbar at the centre
+            configuration at the
+            west end
+Lower       slice 4, MX           slice 5, R180
+inner
+Lower       slice 6, MX           slice 7, R180
+outer
+==========  ====================  =========================================
+
+With 260 x 128 um slices, 12 um channels, a 120 um spine and a 5 um strip for
+port buffers along each die edge, the die is 5 + 260 + 12 + 260 + 5 = 542 um
+wide and 5 + 2 x (128 + 12 + 128) + 120 + 5 = 666 um tall, about 0.36 mm2.
+The line ports of each slice lie on the die edge beside it.
+
+The outer slices' fabric buses cross the inner slices on M7, which the slices
+never use, so the partition has no feedthroughs. Stations and repeaters sit
+only in the channels and the spine. One clock cycle carries a bus about 200 um
+of M7 with no repeater over a slice.
+
+Spine height
+~~~~~~~~~~~~
+
+Sixteen 288-bit words meet at the crossbar (eight inputs from the data
+stations, eight outputs to the egress stations), 4,608 wires and about 5,000
+with valid, start-of-frame and select. Half arrive from each side, about 2,450
+on each of the crossbar's west and east faces. The horizontal layers M4 (48 nm
+pitch) and M6 (64 nm pitch) give 120 / 0.048 = 2,500 and 120 / 0.064 = 1,875
+tracks in a 120 um spine, 4,375 in all before power straps. With about 15% for
+straps the demand is about 66% of the tracks on each face before local wiring,
+which global routing must confirm before the outline is frozen.
+
+Power
+-----
+
+The static IR-drop limit of 3% is shared: 0.5% inside each slice and 2.5% at
+the top, because the top carries the whole die's current from the bumps. The
+SRAMs are taken at 3 mW for each 256x128 and 1 mW for each 256x32, so the macros
+of one slice draw 30 mW. The top's grid runs M8 and M9 from an area array of
+bumps at 50 um pitch for each rail. Each bump is a 16 um pad, modelled as
+sources spread under it. The grid joins each slice's M6 supply pins through
+M7.
+
+Budgets
+-------
+
+===================================  =============================================
+Item                                 Budget
+===================================  =============================================
+Slice line ports                     0.350 ns in and out (330 ps outside, 20 ps for
+                                     the top's port buffer)
+Slice fabric ports                   0.400 ns in and out, registered at the edge
+Station to slice                     one cycle, about 200 um of M7
+Clock skew, station to slice port    20 ps at most
+register
+Cells                                slice about 29,000 (ceiling 58,000), top own
+                                     logic about 36,000 (ceiling 72,000)
+SLVT                                 at most 35% of cells
+===================================  =============================================
