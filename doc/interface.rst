@@ -302,10 +302,12 @@ reads only the standby memory.
 
 In slot s the arbiter takes the checked entries of all egresses. A connected
 entry of egress e naming bank b is a TDM pair (b, e). If several egresses name
-one bank, the lowest egress number wins, each loser sends nothing in that slot,
-and the loser's CONFLICT bit is set. An entry that is free, has bad parity or
-names a bank of NUM_SLICES or above leaves its egress free for cells, and the
-last two set the egress's CAL_ERROR bit.
+one bank, the lowest egress number wins, each loser sends nothing in that slot
+(it is not free for cells either), and the loser's CONFLICT bit is set. An
+entry that is free, has bad parity or is connected and names a bank of
+NUM_SLICES or above leaves its egress free for cells. Bad parity, and a
+connected entry naming a bank of NUM_SLICES or above, set the egress's
+CAL_ERROR bit; a free entry with good parity never does.
 
 The scheduler then matches the free egresses with the free banks by a wrapped
 wavefront over diagonals. Diagonal d holds the pairs (b, e) with
@@ -321,7 +323,9 @@ count less its reservation is above zero. The matching takes two cycles. A
 request reserves one count of its ring and one credit of its egress from the
 request register (T - 1) until the grant (T). A granted request spends them; an
 ungranted one returns them. So a count or a credit is never spent twice, and
-no counter goes below zero.
+no counter goes below zero. A ring's count is reserved once for its request,
+and an egress's credit once if the egress has any request in the slot, since
+at most one of them can be granted.
 
 Credits
 ~~~~~~~
@@ -441,20 +445,21 @@ Offset         Name             Acc   Meaning
 0x000          SLICE_STATUS     RO    Bit 0 clear done, bit 1 TDM active, bit 2 active
                                       calendar
 0x008          ECC_INJECT       RW    See below
-0x010          DROP_LATE        RC    TDM words dropped for a frame parity miss
-0x014          DROP_FULL        RC    Cells dropped for a full half
-0x018          DROP_EGRESS      RC    Cells dropped for an egress of NUM_SLICES or above
-0x01C          DROP_DISABLED    RC    Cells dropped for a disabled ring
-0x020          ECC_CORRECTED    RC    Egress words with a corrected lane
-0x024          ECC_UNCORRECT    RC    Egress words with an uncorrectable lane
+0x010          DROP_LATE        WC    TDM words dropped for a frame parity miss
+0x014          DROP_FULL        WC    Cells dropped for a full half
+0x018          DROP_EGRESS      WC    Cells dropped for an egress of NUM_SLICES or above
+0x01C          DROP_DISABLED    WC    Cells dropped for a disabled ring
+0x020          ECC_CORRECTED    WC    Egress words with a corrected lane
+0x024          ECC_UNCORRECT    WC    Egress words with an uncorrectable lane
 0x040 + 4e     RING_CFG[e]      RW    Bits 7:0 base row, 16:8 size in rows (0 to 256),
                                       31 enable
 0x060 + 4e     RING_STATUS[e]   RO    Bits 9:0 cells held, bit 31 empty
 0x400 + 4i     CM[i]            RW    Standby connection memory, entry i
 =============  ===============  ====  ==================================================
 
-Counters (RC) are 16 bits, saturate at 0xFFFF, and are cleared by any write. A
-clear and an increment in the same cycle leave zero. Writes to RO registers are
+Counters (WC) are 16 bits, saturate at 0xFFFF, and are cleared by any write.
+Reads do not clear them. A clear and an increment in the same cycle leave
+zero. Writes to RO registers are
 ignored and get OKAY.
 
 ECC_INJECT arms a one-shot error on the next word written into the bank, TDM
@@ -471,7 +476,9 @@ and counts new cells, while the scheduler keeps granting reads until the ring
 is empty. RING_STATUS bit 31 tells when it is.
 
 A write that changes base or size is accepted only while the ring is disabled
-(before the write) and empty, and only if base + size is at most 256. It then
+(before the write) and empty, and only if base + size is at most 256. A ring
+is empty when it holds no written cell and no accepted cell is on its way to
+the bank. It then
 resets the ring's pointers and order bits and clears the ring's occupancy
 counter in the spine. Any other write that changes base or size gets ERROR and
 changes nothing. Rings must not share rows; the outcome of overlapping rings is

@@ -1,0 +1,1 @@
+"""Forssa-HXC reference model"""
