@@ -1,0 +1,20 @@
+# Flow tools
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# Place and route, run by the stock flow in place of OpenROAD
+OPENROAD_EXE := /usr/local/bin/laypnr
+
+# Pictures and DEF reading for them, since the router draws none
+PICTURE_EXE := openroad
+
+# Synthesis
+SYNTH_EXE     := gatesyn
+SYNTH_SCRIPT  := $(TOOLS_DIR)/synth.tcl
+SYNTH_THREADS := 8
+SYNTH_EFFORT  := medium
+
+# Folder from which the constraints may source the port-budget helper
+SYNTH_SDC_DIR := /opt/signoff
+
+SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
