@@ -1,0 +1,125 @@
+# Level stages
+
+COMMON_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO       := $(abspath $(COMMON_DIR)/../..)
+LEVEL_DIR  := $(REPO)/flow/$(LEVEL)
+BUILD      ?= $(REPO)/build/$(LEVEL)
+RESULTS    := $(BUILD)/results
+REPORTS    := $(BUILD)/reports
+LOGS       := $(BUILD)/logs
+
+TOP       ?= $(LEVEL)
+NUM_CORES ?= 8
+SDC       ?= $(firstword $(wildcard $(REPO)/constraints/$(LEVEL).func.sdc) $(BUILD)/own.sdc)
+DESIGN_JSON ?= $(REPO)/designs/$(LEVEL).json
+RTL_FILES   ?= $(addprefix $(REPO)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+
+# The kit's small and DFFHQx4 cells are barred on the command line, since the
+# platform overwrites its own list. Scan flops are barred in synthesis only.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+SYNTH_DONT_USE ?= $(DONT_USE_CELLS) SDF*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LEVEL_DIR)/config.mk DESIGN_NAME=$(TOP) \
+  WORK_HOME=$(BUILD) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
+  LOG_DIR=$(LOGS) OBJECTS_DIR=$(BUILD)/objects \
+  FLOW_BUILD_DIR=$(BUILD) FLOW_COMMON_DIR=$(COMMON_DIR) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+  SDC_FILE=$(SDC) SYNTH_NETLIST_FILES=$(BUILD)/synth/netlist.v \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+PNR = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan place report picture all clean FORCE
+all: place
+
+# Kit files, as the stock flow resolves them for this level
+$(BUILD)/kit.mk: $(LEVEL_DIR)/config.mk $(COMMON_DIR)/stages.mk
+	@mkdir -p $(@D)
+	@$(ORFS) print-LIB_FILES print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-PLATFORM_DIR \
+	  print-TIEHI_CELL_AND_PORT print-TIELO_CELL_AND_PORT \
+	  | sed -n 's/^\([A-Z_]*\): /KIT_\1 := /p' > $@.new
+	@mv $@.new $@
+
+include $(BUILD)/kit.mk
+
+# Write a stage's input sums, and touch the file only if one changed, so
+# that a stage is redone when the content of its inputs changes and never
+# for a date alone
+define stage_inputs
+$(BUILD)/$(1).inputs: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)/flow.mk $(BUILD)/kit.mk
+$(eval $(call stage_inputs,synth,$(SYNTH_INPUTS),$(TOP) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)))
+
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(BUILD)/synth.inputs
+	@mkdir -p $(BUILD)/synth $(RESULTS)
+	@printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/files.txt
+	@echo "synth: $(TOP) from $(words $(RTL_FILES)) files, log in $(BUILD)/synth/synth.log"
+	SYNTH_TOP=$(TOP) SYNTH_OUT_DIR=$(BUILD)/synth SYNTH_FILE_LIST=$(BUILD)/synth/files.txt \
+	SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_LIBS='$(KIT_LIB_FILES)' SYNTH_LEFS='$(KIT_TECH_LEF) $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS)' \
+	SYNTH_TIE_HIGH='$(KIT_TIEHI_CELL_AND_PORT)' SYNTH_TIE_LOW='$(KIT_TIELO_CELL_AND_PORT)' \
+	  $(SYNTH_CMD) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	cp $(BUILD)/synth/netlist.v $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	python3 $(COMMON_DIR)/count_cells.py $(RESULTS)/1_2_yosys.v $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS) \
+	  > $(REPORTS)/synth_count.txt
+	@cat $(REPORTS)/synth_count.txt
+
+# Floorplan
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LEVEL_DIR)/config.mk \
+  $(FLOORPLAN_SCRIPTS) $(COMMON_DIR)/stages.mk
+$(eval $(call stage_inputs,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE_CELLS) $(FLOORPLAN_SETTINGS)))
+
+floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def
+
+$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.inputs $(RESULTS)/1_synth.odb
+	$(FLOORPLAN_GENERATOR)
+	$(ORFS) do-floorplan
+
+# Placement
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(LEVEL_DIR)/config.mk $(PLACE_SCRIPTS) $(COMMON_DIR)/stages.mk
+$(eval $(call stage_inputs,place,$(PLACE_INPUTS),$(DONT_USE_CELLS) $(PLACE_SETTINGS)))
+
+place: floorplan $(RESULTS)/3_place.odb $(RESULTS)/3_place.def report picture
+
+$(RESULTS)/3_place.odb: $(BUILD)/place.inputs
+	$(ORFS) do-place
+
+# DEF of each stage, for OpenROAD and for sign-off's early checks
+$(RESULTS)/%.def: $(RESULTS)/%.odb $(COMMON_DIR)/write_def.tcl
+	ODB=$< DEF=$@ $(PNR) $(COMMON_DIR)/write_def.tcl > $(LOGS)/$*_def.log 2>&1 || (tail -20 $(LOGS)/$*_def.log; exit 1)
+
+# Placed timing, utilization and picture
+report: $(REPORTS)/place_timing.txt
+
+$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb $(COMMON_DIR)/report_place.tcl $(SDC)
+	ODB=$(RESULTS)/3_place.odb SDC_FILE=$(SDC) PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+	LIB_FILES='$(KIT_LIB_FILES)' $(PNR) $(COMMON_DIR)/report_place.tcl > $@.log 2>&1 \
+	  || (tail -20 $@.log; exit 1)
+	@mv $@.log $@
+	@sed -n '/^report:/p' $@
+
+picture: $(BUILD)/$(LEVEL)_place.png
+
+$(BUILD)/$(LEVEL)_place.png: $(RESULTS)/3_place.def $(COMMON_DIR)/picture.tcl
+	DEF=$(RESULTS)/3_place.def LEFS='$(KIT_TECH_LEF) $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS)' IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -no_splash -exit $(COMMON_DIR)/picture.tcl \
+	  > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+	@echo "picture: $@"
+
+clean:
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(BUILD)/objects $(BUILD)/*.inputs $(BUILD)/synth $(BUILD)/kit.mk

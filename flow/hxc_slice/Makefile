@@ -1,0 +1,23 @@
+# Slice partition flow
+
+LEVEL  := hxc_slice
+HERE   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+COMMON := $(abspath $(HERE)/../common)
+
+# Outline from the netlist: the target utilization, or a frozen outline
+# (SLICE_OUTLINE = WIDTH HEIGHT in um) once the RTL is frozen
+SLICE_UTILIZATION ?= 56
+SLICE_OUTLINE     ?=
+
+FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/floorplan.tcl $(HERE)/macros.tcl $(HERE)/tapcell.tcl \
+  $(HERE)/pdn.tcl $(COMMON)/count_cells.py $(COMMON)/pins.tcl $(COMMON)/bands.tcl $(COMMON)/scan_swap.tcl
+FLOORPLAN_SETTINGS = $(SLICE_UTILIZATION) $(SLICE_OUTLINE)
+PLACE_SCRIPTS = $(COMMON)/scan_stitch.tcl
+
+FLOORPLAN_GENERATOR = mkdir -p $(REPORTS) && python3 $(HERE)/floorplan.py --netlist $(RESULTS)/1_2_yosys.v \
+  --lef $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS) --utilization $(SLICE_UTILIZATION) \
+  $(if $(strip $(SLICE_OUTLINE)),--outline $(SLICE_OUTLINE)) --output $(BUILD)/floorplan.mk \
+  > $(REPORTS)/floorplan_outline.txt && cat $(REPORTS)/floorplan_outline.txt
+
+include $(HERE)/../../tools/flow.mk
+include $(COMMON)/stages.mk

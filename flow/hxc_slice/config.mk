@@ -1,0 +1,57 @@
+# Slice partition settings for the stock flow
+
+SLICE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME ?= hxc_slice
+export PLATFORM     = asap7
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Outline and macro channels, written by floorplan.py from the netlist
+-include $(FLOW_BUILD_DIR)/floorplan.mk
+
+# Floorplan
+export POST_FLOORPLAN_TCL  = $(SLICE_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+export TAPCELL_TCL         = $(SLICE_DIR)/tapcell.tcl
+export PDN_TCL             = $(SLICE_DIR)/pdn.tcl
+
+# Slice signals stay on M1 to M6, and the top keeps a third of M6: bands of
+# 30 tracks in every 90, over the whole slice
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export RESERVED_LAYER    = M6
+export RESERVED_PERIOD   = 90
+export RESERVED_TRACKS   = 30
+
+# Scan: eight chains of at most 1,000 flops, none ending on a synchronizer's
+# first stage
+export SCAN_SWAP        = DFFHQN SDFH
+export SCAN_CHAINS      = 8
+export SCAN_MAX_LENGTH  = 1000
+export SCAN_ENABLE      = scan_en
+export SCAN_IN          = scan_in
+export SCAN_OUT         = scan_out
+export SCAN_NO_LAST     = */stage1*
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
+
+# Leave scan_en and test_mode free in the layout's constraints, so that the
+# shift paths get hold repair
+export HXC_SCAN_FREE = 1
+
+# Placement. The pins are placed with the floorplan, so the first global
+# placement is the timing-driven one, and the chains are stitched after it.
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+
+# Clock tree: the SRAMs' clock pins leave their net before the tree and join
+# the nearest leaf of their registers after it, so that no macro tree is
+# built. Timing repair waits until they have joined.
+export MACRO_CLOCK_PIN = clk
+export PRE_CTS_TCL     = $(FLOW_COMMON_DIR)/macro_clock_detach.tcl
+export POST_CTS_TCL    = $(FLOW_COMMON_DIR)/macro_clock_attach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

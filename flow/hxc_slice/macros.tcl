@@ -1,0 +1,71 @@
+# Bank and connection-memory macros
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set channel [expr {round($::env(SLICE_CHANNEL) * $dbu)}]
+set step_y [expr {round($::env(SLICE_MACRO_STEP_Y) * $dbu)}]
+
+# Find the macros: the bank by sub-bank, data macros before check bits.
+# Names are matched without the escapes that the netlist reader keeps.
+set bank {}
+set calendar {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_bank/g_sub\[(\d+)\]\.} $name -> sub]} {
+    lappend bank [list $sub [expr {-[$master getHeight]}] $name $inst]
+  } elseif {[regexp {^u_calendar/u_cm(\d+)/} $name -> index]} {
+    lappend calendar [list $index $inst]
+  } else {
+    error "macros: $name is neither a bank nor a connection memory"
+  }
+}
+if {[llength $bank] != 12 || [llength $calendar] != 2} {
+  error "macros: expected 12 bank and 2 connection memories, found [llength $bank] and [llength $calendar]"
+}
+set bank [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $bank]]]
+set calendar [lsort -integer -index 0 $calendar]
+
+# Place the bank in one row along the north edge in sub-bank order, pins
+# facing west into the channel on each macro's west side. Tops meet the core
+# edge, rounded down to the M4 track step so that the pins stay on track.
+set x [expr {[$core xMin] + $channel}]
+set row_bottom [$core yMax]
+foreach entry $bank {
+  set inst [lindex $entry 3]
+  set master [$inst getMaster]
+  set y [expr {(([$core yMax] - [$master getHeight]) / $step_y) * $step_y}]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set row_bottom [expr {min($row_bottom, $y)}]
+  puts [format "macros: %-36s %s at %.3f %.3f" [$inst getName] [$master getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set x [expr {$x + [$master getWidth] + $channel}]
+}
+if {$x - $channel > [$core xMax]} {
+  error "macros: the row ends at [expr {($x - $channel) / double($dbu)}] um, past the core"
+}
+
+# Place the connection memories at the east end of the fabric edge, next to
+# the calendar pins, each with its own channel to the west
+set x [$core xMax]
+set y [expr {(([$core yMin] + $step_y - 1) / $step_y) * $step_y}]
+foreach entry [lreverse $calendar] {
+  set inst [lindex $entry 1]
+  set master [$inst getMaster]
+  set x [expr {$x - [$master getWidth]}]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %-36s %s at %.3f %.3f" [$inst getName] [$master getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {$y + [$master getHeight] + round($::env(SLICE_HALO_Y) * $dbu) > $row_bottom} {
+    error "macros: [$inst getName] reaches into the macro row"
+  }
+  set x [expr {$x - $channel}]
+}
