@@ -106,6 +106,9 @@ fab_rd_valid      out   1      Read word valid (a cell, or a written TDM slot)
 fab_cal_entry     out   17     Calendar entry of slot s, loaded at T(s) - 7
 fab_arr_valid     out   1      Arrival notice, loaded on the macro edge of the write
 fab_arr_ring      out   3      Ring (egress) that took the cell
+fab_clear_valid   out   1      Ring reprogrammed, loaded on the edge on which the
+                               new base and size apply
+fab_clear_ring    out   3      Ring (egress) whose occupancy counter is cleared
 fab_credit        out   1      Credit pulse, one cycle after ``egr_credit``
 fab_egr_data      in    288    Egress word with check bits, sampled at T(s) + 9
 fab_egr_valid     in    1      Egress word valid
@@ -208,27 +211,26 @@ Every bank-egress pair has the same register count. The word of slot s leaves
 the egress output register at T(s) + 10, so the latency from slot issue to the
 egress output is 10 cycles for every pair, with or without cell load.
 
-=======  ===============================================  =============
-Edge     Register                                         Place
-=======  ===============================================  =============
-T - 8    connection memory read of entry s                slice
-T - 7    slice calendar register (``fab_cal_entry``)      slice edge
-T - 6    calendar station                                 spine column
-T - 5    arbiter input register                           spine centre
-T - 4    entry check, TDM pairs and the request register  spine centre
-to T - 1 of the cell matching
-T        arbiter grant                                    spine centre
-T + 1    command station                                  spine column
-T + 2    slice command register                           slice edge
-T + 3    SRAM access                                      slice macros
-T + 4    slice read-data register (``fab_rd_data``)       slice edge
-T + 5    data station                                     spine column
-T + 6    crossbar input register                          spine centre
-T + 7    crossbar output register                         spine centre
-T + 8    egress station                                   spine column
-T + 9    slice egress input register                      slice edge
-T + 10   egress output register, ECC corrected            slice line edge
-=======  ===============================================  =============
+================  ==============================================  ================
+Edge              Register                                        Place
+================  ==============================================  ================
+T - 8             connection memory read of entry s               slice
+T - 7             slice calendar register (``fab_cal_entry``)     slice edge
+T - 6             calendar station                                spine column
+T - 5             arbiter input register                          spine centre
+T - 4 to T - 1    entry check, TDM pairs, request register        spine centre
+T                 arbiter grant                                   spine centre
+T + 1             command station                                 spine column
+T + 2             slice command register                          slice edge
+T + 3             SRAM access                                     slice macros
+T + 4             slice read-data register (``fab_rd_data``)      slice edge
+T + 5             data station                                    spine column
+T + 6             crossbar input register                         spine centre
+T + 7             crossbar output register                        spine centre
+T + 8             egress station                                  spine column
+T + 9             slice egress input register                     slice edge
+T + 10            egress output register, ECC corrected           slice line edge
+================  ==============================================  ================
 
 The spine arranges its stages from T - 4 to T - 1 as it needs. Only their sum
 is visible at the ports, and the request register of the cell matching is the
@@ -354,11 +356,12 @@ free entries, and every slot is free for cells.
 Frame marker
 ~~~~~~~~~~~~
 
-The spine's frame timer is the only time base. It restarts at slot 0 when core
-reset ends, and sends ``fab_frame`` once a frame, sampled by every slice at T0 -
-10, with ``fab_swap`` and ``fab_tdm_en``. The first frame marker after reset
-ends starts calendar frame 0. Before it, every slice sends free entries,
-``ing_sof`` stays low and ``egr_sof`` stays low.
+The spine's frame timer is the only time base. Calendar frame 0 starts (its
+T0) 256 cycles after core reset ends, and the timer sends ``fab_frame`` once a
+frame, sampled by every slice at T0 - 10, with ``fab_swap`` and
+``fab_tdm_en``. Before the first frame marker ``ing_sof`` and ``egr_sof`` stay
+low, ``ing_frame`` is 1, and every TDM word is dropped and counted in
+DROP_LATE. A slice sends free entries until its clear after reset has ended.
 
 Programming
 -----------
@@ -366,7 +369,9 @@ Programming
 AHB-Lite port
 ~~~~~~~~~~~~~
 
-The port is an AHB-Lite slave on ``clk_ahb``. Only word transfers (``ahb_hsize``
+The port is an AHB-Lite slave on ``clk_ahb``. ``ahb_hready`` is the bus's
+HREADY, which for a single slave is ``ahb_hreadyout`` itself. Only word
+transfers (``ahb_hsize``
 = 3'b010) to word-aligned addresses are accepted. Any other transfer, and any
 address not in the map, gets a two-cycle ERROR response at once (first data
 phase cycle: HREADYOUT low and HRESP high; second: both high).
@@ -466,7 +471,7 @@ ECC_INJECT arms a one-shot error on the next word written into the bank, TDM
 or cell. Bit 0 arms it and clears when the word is written. Bit 1 selects a
 double error (bits p and p + 1 mod 72 of the codeword) over a single one (bit
 p). Bits 3:2 give the lane and bits 10:4 the codeword bit p (0 to 71, data bits
-0 to 63 first, then check bits).
+0 to 63 first, then check bits). A bit position of 72 or more flips nothing.
 
 Ring programming
 ~~~~~~~~~~~~~~~~
@@ -478,9 +483,12 @@ is empty. RING_STATUS bit 31 tells when it is.
 A write that changes base or size is accepted only while the ring is disabled
 (before the write) and empty, and only if base + size is at most 256. A ring
 is empty when it holds no written cell and no accepted cell is on its way to
-the bank. It then
-resets the ring's pointers and order bits and clears the ring's occupancy
-counter in the spine. Any other write that changes base or size gets ERROR and
+the bank. The write then resets the ring's pointers and order bits, and the
+slice sends ``fab_clear_valid`` with the ring on the edge on which the new
+configuration applies. The spine clears the ring's occupancy counter at the
+same pipeline depth at which it counts notices. A cell accepted under the new
+configuration is written, and noticed, at least one edge later, so the clear
+always lands before the first new notice. Any other write that changes base or size gets ERROR and
 changes nothing. Rings must not share rows; the outcome of overlapping rings is
 undefined.
 
@@ -515,7 +523,14 @@ Two AHB transfers                  One at a time; the second waits in its data p
 AHB reset during a transfer        The transfer finishes in the core and its response is
                                    discarded; ``ahb_hreadyout`` stays low until request and
                                    acknowledge are both low.
-Core reset during a transfer       The transfer ends with ERROR; the core does not do it later.
+Core reset during a transfer       The transfer ends with ERROR and the core does not do it later,
+                                   unless the core had already done it, which gives OKAY.
+Event and W1C clear of CONFLICT    The bit is set.
+or CAL_ERROR, same cycle
+CREDIT_INIT write and a pulse or   The written value holds.
+grant, same cycle
+SWAP write while a swap is         One swap, at the next frame that the spine can still reach.
+pending
 =================================  ==============================================================
 
 Resets
@@ -525,14 +540,21 @@ Resets
 Event                    Behaviour
 =======================  ==================================================================
 Core reset alone         Rings, counters and credits clear, TDM is disabled, the
-                         configuration is lost. Then both pages and both connection
+                         configuration is lost. Inside, the core stays in reset for
+                         at least 8 cycles however short the pulse at the port, so
+                         that no request still in the stations reaches a slice after
+                         its reset. Then both pages and both connection
                          memories are cleared in 256 cycles, during which ``ing_ready`` is
                          low and configuration requests to the slice wait. ``egr_valid``
                          is low. While core-ready is low, AHB transfers to core addresses
                          get ERROR.
 AHB reset alone          The slave returns to idle and the core keeps switching. A
                          transfer in flight finishes in the core with its response
-                         discarded.
+                         discarded. ``ahb_hreadyout`` is low while ``rst_ahb_n`` is
+                         low and until the slave's synchronized reset ends, two
+                         ``clk_ahb`` edges after ``rst_ahb_n`` rises, so an address
+                         phase that a master starts in the first cycle after the
+                         reset waits and is then accepted.
 First cycle after a      A transfer is accepted and handled normally. For the AHB port,
 reset                    core reset ends when core-ready rises.
 =======================  ==================================================================

@@ -12,7 +12,7 @@ OCCUPANCY_LIMIT = 0x3FF
 # A request of pair (b, e) reserves one credit of egress e. With "request",
 # egress e holds as many credits as it has requesting pairs; with "egress",
 # it holds one whatever the number of requesting banks.
-CREDIT_RESERVATION = "request"
+CREDIT_RESERVATION = "egress"
 
 
 @dataclass
