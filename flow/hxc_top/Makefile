@@ -1,0 +1,38 @@
+# Top level flow
+
+LEVEL  := hxc_top
+HERE   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+COMMON := $(abspath $(HERE)/../common)
+
+# Slice abstract from the slice flow, or any other given on the command line
+SLICE_LEF      ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice.lef)
+SLICE_LIB_SLOW ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_slow.lib)
+export SLICE_LEF SLICE_LIB_SLOW
+
+# Check the slice abstract before any stage reads it
+ifeq ($(filter clean,$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(SLICE_LEF)),)
+$(error no slice abstract $(SLICE_LEF): build the slice or give SLICE_LEF and SLICE_LIB_SLOW)
+endif
+endif
+
+FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/place_slices.tcl $(HERE)/pins.tcl $(HERE)/pdn.tcl \
+  $(HERE)/bumps.tcl $(COMMON)/scan_swap.tcl $(SLICE_LEF) $(SLICE_LIB_SLOW)
+PLACE_SCRIPTS = $(HERE)/port_buffers.tcl $(HERE)/stitch.tcl $(HERE)/repair_place.tcl $(COMMON)/scan_stitch.tcl
+
+FLOORPLAN_GENERATOR = python3 $(HERE)/floorplan.py --slice-lef $(SLICE_LEF) --tech-lef $(KIT_TECH_LEF) \
+  --cell-lef $(KIT_SC_LEF) --out $(BUILD)/floorplan
+
+include $(HERE)/../../tools/flow.mk
+include $(COMMON)/stages.mk
+
+# Crossbar face demand on a global route of the placed top
+.PHONY: faces
+faces: $(REPORTS)/crossbar_faces.txt
+
+$(REPORTS)/crossbar_faces.txt: $(RESULTS)/3_place.odb $(HERE)/crossbar_faces.tcl
+	ODB=$(RESULTS)/3_place.odb TOP_FLOORPLAN_TCL=$(BUILD)/floorplan/floorplan.tcl \
+	CONGESTION_REPORT=$(REPORTS)/crossbar_congestion.rpt \
+	  $(PNR) $(HERE)/crossbar_faces.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	@mv $@.log $@
+	@sed -n '/^crossbar_faces:/p; /^Total /p' $@

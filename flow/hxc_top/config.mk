@@ -1,0 +1,61 @@
+# Top level settings for the stock flow
+
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME ?= hxc_top
+export PLATFORM     = asap7
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export WORK_HOME   ?= $(abspath $(TOP_FLOW_DIR)/../../build/hxc_top)
+
+# Slices as hardened blocks
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
+
+# Die and core from the slice outline, written by floorplan.py
+export TOP_FLOORPLAN_TCL = $(WORK_HOME)/floorplan/floorplan.tcl
+-include $(WORK_HOME)/floorplan/floorplan.mk
+
+# Floorplan: slices, pins, grid and bumps
+export SLICE_HALO          = 1.0
+export MACRO_ROWS_HALO_X   = $(SLICE_HALO)
+export MACRO_ROWS_HALO_Y   = $(SLICE_HALO)
+export MACRO_PLACE_HALO    = $(SLICE_HALO) $(SLICE_HALO)
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/place_slices.tcl
+export STATION_BAND        = 12.0
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/bumps.tcl
+
+# Top signals use M1 to M7, and M8 and M9 carry only supply
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Scan: sixteen chains in the spine, of at most 1,000 flops, none ending on a
+# synchronizer's first stage
+export SCAN_SWAP          = DFFHQN SDFH
+export SCAN_CHAINS        = 16
+export SCAN_MAX_LENGTH    = 1000
+export SCAN_ENABLE        = scan_en
+export SCAN_IN            = scan_in
+export SCAN_OUT           = scan_out
+export SCAN_NO_LAST       = */stage1*
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
+
+# Placement. Every pin is fixed at the floorplan, so the stock flow skips its
+# placement without pins, and the chains are stitched after the first global
+# placement with pins.
+export PLACE_DENSITY         = 0.50
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
+
+# Port buffers, put in by port_buffers.tcl in place of the stock step. Line
+# outputs have 20 ps between the slice and the port at the slow corner,
+# which only the strongest SLVT buffers come near.
+export DONT_BUFFER_PORTS  = 1
+export PORT_INPUT_BUFFER  = BUFx4_ASAP7_75t_SL
+export PORT_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_SL

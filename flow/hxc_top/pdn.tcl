@@ -1,0 +1,57 @@
+# Top power grid
+source $::env(TOP_FLOORPLAN_TCL)
+
+set core_x0 [lindex $floorplan_core 0]
+set core_y0 [lindex $floorplan_core 1]
+
+# Supply pins of cells and slices
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Offset of the first strap's centre, or of a pair's centre, from the grid origin
+proc strap_offset { centre origin pitch } {
+  set offset [expr { $centre - $origin }]
+  return [expr { $offset - floor($offset / $pitch) * $pitch }]
+}
+proc pair_offset { centre origin width spacing pitch } {
+  return [strap_offset [expr { $centre - ($width + $spacing) / 2.0 }] $origin $pitch]
+}
+
+# Cell rows in the spine, channels and edge strips
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Place M5 and M7 pairs on the edge strips and the column channel, M6 pairs on
+# the row channels, so that no short row hangs on M2 alone.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $grid_m5_pitch \
+  -offset [pair_offset $grid_m5_centre $core_x0 0.12 0.072 $grid_m5_pitch]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_m6_pitch \
+  -offset [pair_offset $grid_m6_centre $core_y0 0.288 0.096 $grid_m6_pitch]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch $grid_m7_pitch \
+  -offset [pair_offset $grid_m7_centre $core_x0 0.544 0.192 $grid_m7_pitch]
+
+# Centre an M8 and an M9 strap of each rail under every bump
+set bump_x [lindex $bumps_VDD 0 0]
+set bump_y [lindex $bumps_VDD 0 1]
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -starts_with POWER \
+  -offset [strap_offset $bump_y $core_y0 5.0]
+add_pdn_stripe -grid top -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -starts_with POWER \
+  -offset [strap_offset $bump_x $core_x0 5.0]
+
+# Join the layers. V6 and V8 arrays need a wider cut pitch than the default,
+# else the via spacing rules fail in the GDS.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join each slice's M6 supply pins to the M7 straps above it
+set halo $::env(SLICE_HALO)
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells {hxc_slice} \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
