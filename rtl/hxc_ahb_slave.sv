@@ -51,6 +51,7 @@ module hxc_ahb_slave #(
   logic [6:0] spine_word;
   logic [9:0] slice_word;
   logic       finish;
+  logic       ready;
 
   // Decode the address map
   assign word_access = (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00);
@@ -132,14 +133,18 @@ module hxc_ahb_slave #(
   always_ff @(posedge clk_ahb) begin
     if (!ahb_rst_n) begin
       state <= IDLE;
-      ahb_hreadyout <= 1'b1;
+      ready <= 1'b1;
       ahb_hresp <= 1'b0;
     end else begin
       state <= state_next;
-      ahb_hreadyout <= (state_next == IDLE) || (state_next == ERROR_SECOND);
+      ready <= (state_next == IDLE) || (state_next == ERROR_SECOND);
       ahb_hresp <= (state_next == ERROR_FIRST) || (state_next == ERROR_SECOND);
     end
   end
+
+  // Gate HREADYOUT with the synchronized reset, which asserts without a
+  // clock, so that an address phase driven during the reset release waits
+  assign ahb_hreadyout = ready && ahb_rst_n;
 
   // Capture the address phase of a core transfer
   always_ff @(posedge clk_ahb) begin

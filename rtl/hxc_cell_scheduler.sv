@@ -9,12 +9,11 @@ module hxc_cell_scheduler #(
   // Column stations
   input  logic [7:0]       notice_valid,
   input  logic [7:0][2:0]  notice_ring,
+  input  logic [7:0]       clear_valid,
+  input  logic [7:0][2:0]  clear_ring,
   input  logic [7:0]       credit_pulse,
 
   // Configuration
-  input  logic             ring_clear_valid,
-  input  logic [2:0]       ring_clear_bank,
-  input  logic [2:0]       ring_clear_ring,
   input  logic             credit_init_valid,
   input  logic [2:0]       credit_init_egress,
   input  logic [5:0]       credit_init_value,
@@ -214,15 +213,15 @@ module hxc_cell_scheduler #(
 
       assign arrive = notice_valid[bank] && notice_ring[bank] == 3'(egress);
       assign leave  = cell_grant[8*bank + egress];
-      assign clear  = ring_clear_valid
-                   && ring_clear_bank == 3'(bank)
-                   && ring_clear_ring == 3'(egress);
+      assign clear  = clear_valid[bank] && clear_ring[bank] == 3'(egress);
 
+      // Clear first and then count the notice of the same cycle. A grant
+      // never meets a clear, since only an empty ring can be reprogrammed.
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           count <= '0;
         end else if (clear) begin
-          count <= '0;
+          count <= {9'd0, arrive && !leave};
         end else if (arrive && !leave) begin
           count <= count + 10'd1;
         end else if (leave && !arrive) begin
@@ -231,11 +230,13 @@ module hxc_cell_scheduler #(
       end
 
       always_ff @(posedge clk) begin
-        if (rst_n && !clear) begin
-          assert (!(leave && count == 10'd0))
-            else $error("ring %0d of bank %0d granted while empty", egress, bank);
-          assert (!(arrive && !leave && count == 10'h3FF))
+        if (rst_n) begin
+          assert (!(leave && (clear || count == 10'd0)))
+            else $error("ring %0d of bank %0d occupancy underflow", egress, bank);
+          assert (!(arrive && !leave && !clear && count == 10'h3FF))
             else $error("ring %0d of bank %0d occupancy overflow", egress, bank);
+          assert (!(clear && arrive))
+            else $error("ring %0d of bank %0d cleared and noticed in one cycle", egress, bank);
         end
       end
 

@@ -20,10 +20,7 @@ module hxc_config_master (
   input  logic        cfg_rsp_valid,
   input  logic        cfg_rsp_err,
   input  logic [31:0] cfg_rsp_rdata,
-  input  logic        swap_pending,
-  output logic        ring_clear_valid,
-  output logic [2:0]  ring_clear_bank,
-  output logic [2:0]  ring_clear_ring
+  input  logic        swap_pending
 );
 
   typedef enum logic [1:0] {
@@ -35,13 +32,9 @@ module hxc_config_master (
   state_t state;
   logic   withdrawn;
   logic   memory_access;
-  logic   ring_config;
-  logic   ring_reprogrammed;
 
   // Classify the request
   assign memory_access = !cfg_req_block[3] && (cfg_req_addr[9:8] == 2'b01);
-  assign ring_config = !cfg_req_block[3] && (cfg_req_addr[9:3] == 7'h02);
-  assign ring_reprogrammed = cfg_req_write && ring_config && cfg_rsp_rdata[0] && !cfg_rsp_err;
 
   // Return the response only to the request that started the transfer
   assign transfer_done = core_rst_n && (state == WAIT) && cfg_rsp_valid && transfer_valid && !withdrawn;
@@ -56,10 +49,8 @@ module hxc_config_master (
       state <= IDLE;
       withdrawn <= 1'b0;
       cfg_req_valid <= 1'b0;
-      ring_clear_valid <= 1'b0;
     end else begin
       cfg_req_valid <= 1'b0;
-      ring_clear_valid <= 1'b0;
       case (state)
         IDLE: begin
           withdrawn <= 1'b0;
@@ -81,7 +72,6 @@ module hxc_config_master (
           end
           if (cfg_rsp_valid) begin
             state <= IDLE;
-            ring_clear_valid <= ring_reprogrammed;
           end
         end
         default: begin
@@ -109,10 +99,6 @@ module hxc_config_master (
       cfg_req_wdata <= transfer_wdata;
     end
   end
-
-  // Name the ring from the request, which stays loaded until the next one
-  assign ring_clear_bank = cfg_req_block[2:0];
-  assign ring_clear_ring = cfg_req_addr[2:0];
 
   // Check one response for each request
   always_ff @(posedge clk_core) begin

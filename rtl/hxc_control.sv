@@ -28,10 +28,7 @@ module hxc_control #(
   input  logic        cfg_rsp_valid,
   input  logic        cfg_rsp_err,
   input  logic [31:0] cfg_rsp_rdata,
-  input  logic        swap_pending,
-  output logic        ring_clear_valid,
-  output logic [2:0]  ring_clear_bank,
-  output logic [2:0]  ring_clear_ring
+  input  logic        swap_pending
 );
 
   logic        ahb_rst_n;
@@ -144,10 +141,7 @@ module hxc_control #(
     .cfg_rsp_valid    (cfg_rsp_valid),
     .cfg_rsp_err      (cfg_rsp_err),
     .cfg_rsp_rdata    (cfg_rsp_rdata),
-    .swap_pending     (swap_pending),
-    .ring_clear_valid (ring_clear_valid),
-    .ring_clear_bank  (ring_clear_bank),
-    .ring_clear_ring  (ring_clear_ring)
+    .swap_pending     (swap_pending)
   );
 
 endmodule

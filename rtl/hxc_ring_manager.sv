@@ -20,6 +20,8 @@ module hxc_ring_manager (
   output logic        cell_written,
   output logic        fab_arr_valid,
   output logic [2:0]  fab_arr_ring,
+  output logic        fab_clear_valid,
+  output logic [2:0]  fab_clear_ring,
   output logic        drop_full,
   output logic [7:0]  ring_enable,
   input  logic        config_write,
@@ -28,7 +30,6 @@ module hxc_ring_manager (
   input  logic [8:0]  config_size,
   input  logic        config_enable,
   output logic        config_error,
-  output logic        config_changed,
   output logic [31:0] config_word,
   output logic [31:0] status_word
 );
@@ -82,9 +83,11 @@ module hxc_ring_manager (
   logic       config_changes;
   logic       config_empty;
   logic       config_idle;
+  logic       config_changed;
   logic             apply_write;
   logic             apply_change;
   logic [RINGS-1:0] apply_ring;
+  logic [2:0]       apply_number;
   logic [7:0]       apply_base;
   logic [8:0]       apply_size;
   logic [7:0]       apply_last;
@@ -190,6 +193,7 @@ module hxc_ring_manager (
 
   always_ff @(posedge clk) begin
     apply_ring <= RINGS'(1) << config_ring;
+    apply_number <= config_ring;
     apply_base <= config_base;
     apply_size <= config_size;
     apply_last <= config_base + config_size[7:0] - 8'd1;
@@ -285,6 +289,19 @@ module hxc_ring_manager (
     end
   end
 
+  // Send the ring clear on the edge that applies the new base and size
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fab_clear_valid <= 1'b0;
+      fab_clear_ring <= '0;
+    end else begin
+      fab_clear_valid <= apply_change;
+      if (apply_change) begin
+        fab_clear_ring <= apply_number;
+      end
+    end
+  end
+
   // Check reads against the ring contents and notices against drops
   always_ff @(posedge clk) begin
     if (rst_n && read_request) begin
@@ -295,6 +312,9 @@ module hxc_ring_manager (
     end
     if (rst_n && cell_written) begin
       assert (write_cell && !write_full && cell_write != 2'b11) else $error("arrival notice for a dropped cell of ring %0d", write_ring);
+    end
+    if (rst_n && apply_change && cell_written) begin
+      assert (write_ring != apply_number) else $error("cell written into ring %0d on the edge of its clear", write_ring);
     end
   end
 

@@ -24,6 +24,8 @@ module hxc_slice #(
   output logic [16:0]  fab_cal_entry,
   output logic         fab_arr_valid,
   output logic [2:0]   fab_arr_ring,
+  output logic         fab_clear_valid,
+  output logic [2:0]   fab_clear_ring,
   output logic         fab_credit,
   input  logic [287:0] fab_egr_data,
   input  logic         fab_egr_valid,
@@ -94,7 +96,6 @@ module hxc_slice #(
   logic [8:0]   ring_config_size;
   logic         ring_config_enable;
   logic         ring_config_error;
-  logic         ring_config_changed;
   logic [31:0]  ring_config_word;
   logic [31:0]  ring_status_word;
 
@@ -221,6 +222,8 @@ module hxc_slice #(
     .cell_written      (cell_written),
     .fab_arr_valid     (fab_arr_valid),
     .fab_arr_ring      (fab_arr_ring),
+    .fab_clear_valid   (fab_clear_valid),
+    .fab_clear_ring    (fab_clear_ring),
     .drop_full         (drop_full),
     .ring_enable       (ring_enable),
     .config_write      (ring_config_write),
@@ -229,7 +232,6 @@ module hxc_slice #(
     .config_size       (ring_config_size),
     .config_enable     (ring_config_enable),
     .config_error      (ring_config_error),
-    .config_changed    (ring_config_changed),
     .config_word       (ring_config_word),
     .status_word       (ring_status_word)
   );
@@ -321,7 +323,6 @@ module hxc_slice #(
     .ring_config_size    (ring_config_size),
     .ring_config_enable  (ring_config_enable),
     .ring_config_error   (ring_config_error),
-    .ring_config_changed (ring_config_changed),
     .ring_config_word    (ring_config_word),
     .ring_status_word    (ring_status_word),
     .software_access     (software_access),

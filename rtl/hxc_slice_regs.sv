@@ -28,7 +28,6 @@ module hxc_slice_regs (
   output logic [8:0]  ring_config_size,
   output logic        ring_config_enable,
   input  logic        ring_config_error,
-  input  logic        ring_config_changed,
   input  logic [31:0] ring_config_word,
   input  logic [31:0] ring_status_word,
   output logic        software_access,
@@ -236,11 +235,7 @@ module hxc_slice_regs (
       respond <= execute;
       response_error <= select_none | (select_ring_config & held_write & ring_config_error);
       response_memory <= select_memory & ~held_write;
-      if (held_write) begin
-        response_data <= {31'd0, select_ring_config & ring_config_changed};
-      end else begin
-        response_data <= read_value;
-      end
+      response_data <= held_write ? 32'd0 : read_value;
     end
   end
 

@@ -33,12 +33,16 @@ module hxc_slice_stations (
   output logic         fab_egr_sof,
   output logic [287:0] fab_egr_data,
 
-  // Arrival notices and credits
+  // Arrival notices, ring clears and credits
   input  logic         fab_arr_valid,
   input  logic [2:0]   fab_arr_ring,
+  input  logic         fab_clear_valid,
+  input  logic [2:0]   fab_clear_ring,
   input  logic         fab_credit,
   output logic         notice_valid,
   output logic [2:0]   notice_ring,
+  output logic         clear_valid,
+  output logic [2:0]   clear_ring,
   output logic         credit_pulse,
 
   // Frame marker, T0 - 11
@@ -76,6 +80,8 @@ module hxc_slice_stations (
       fab_cmd_addr   <= '0;
       notice_valid   <= 1'b0;
       notice_ring    <= '0;
+      clear_valid    <= 1'b0;
+      clear_ring     <= '0;
       credit_pulse   <= 1'b0;
       fab_frame      <= 1'b0;
       fab_swap       <= 1'b0;
@@ -89,6 +95,8 @@ module hxc_slice_stations (
       fab_cmd_addr   <= read_addr;
       notice_valid   <= fab_arr_valid;
       notice_ring    <= fab_arr_ring;
+      clear_valid    <= fab_clear_valid;
+      clear_ring     <= fab_clear_ring;
       credit_pulse   <= fab_credit;
       fab_frame      <= marker_frame;
       fab_swap       <= marker_swap;

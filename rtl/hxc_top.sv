@@ -147,9 +147,6 @@ module hxc_top #(
   logic              cfg_rsp_valid;
   logic              cfg_rsp_err;
   logic [31:0]       cfg_rsp_rdata;
-  logic              ring_clear_valid;
-  logic [2:0]        ring_clear_bank;
-  logic [2:0]        ring_clear_ring;
 
   // Configuration at the spine centre
   logic [7:0]        slice_request_valid;
@@ -200,6 +197,8 @@ module hxc_top #(
   logic [7:0][2:0]   grant_select_bank;
   logic [7:0]        notice_valid;
   logic [7:0][2:0]   notice_ring;
+  logic [7:0]        clear_valid;
+  logic [7:0][2:0]   clear_ring;
   logic [7:0]        credit_pulse;
 
   // Crossbar
@@ -328,10 +327,7 @@ module hxc_top #(
     .cfg_rsp_valid    (cfg_rsp_valid),
     .cfg_rsp_err      (cfg_rsp_err),
     .cfg_rsp_rdata    (cfg_rsp_rdata),
-    .swap_pending     (swap_pending),
-    .ring_clear_valid (ring_clear_valid),
-    .ring_clear_bank  (ring_clear_bank),
-    .ring_clear_ring  (ring_clear_ring)
+    .swap_pending     (swap_pending)
   );
 
   // Configuration requests and responses at the spine centre
@@ -432,9 +428,8 @@ module hxc_top #(
     .notice_valid       (notice_valid),
     .notice_ring        (notice_ring),
     .credit_pulse       (credit_pulse),
-    .ring_clear_valid   (ring_clear_valid),
-    .ring_clear_bank    (ring_clear_bank),
-    .ring_clear_ring    (ring_clear_ring),
+    .clear_valid        (clear_valid),
+    .clear_ring         (clear_ring),
     .credit_init_valid  (credit_init_valid),
     .credit_init_egress (credit_init_egress),
     .credit_init_value  (credit_init_value),
@@ -480,6 +475,8 @@ module hxc_top #(
     logic [287:0] fab_egr_data;
     logic         fab_arr_valid;
     logic [2:0]   fab_arr_ring;
+    logic         fab_clear_valid;
+    logic [2:0]   fab_clear_ring;
     logic         fab_credit;
     logic         fab_frame;
     logic         fab_swap;
@@ -518,9 +515,13 @@ module hxc_top #(
       .fab_egr_data          (fab_egr_data),
       .fab_arr_valid         (fab_arr_valid),
       .fab_arr_ring          (fab_arr_ring),
+      .fab_clear_valid       (fab_clear_valid),
+      .fab_clear_ring        (fab_clear_ring),
       .fab_credit            (fab_credit),
       .notice_valid          (notice_valid[k]),
       .notice_ring           (notice_ring[k]),
+      .clear_valid           (clear_valid[k]),
+      .clear_ring            (clear_ring[k]),
       .credit_pulse          (credit_pulse[k]),
       .marker_frame          (marker_frame),
       .marker_swap           (marker_swap),
@@ -547,45 +548,47 @@ module hxc_top #(
     hxc_slice #(
       .NUM_SLICES (NUM_SLICES)
     ) u_slice (
-      .clk_core      (clk_core),
-      .rst_core_n    (slice_rst_n[k]),
-      .ing_data      (ing_data[k]),
-      .ing_valid     (ing_valid[k]),
-      .ing_ready     (ing_ready[k]),
-      .ing_sof       (ing_sof[k]),
-      .ing_frame     (ing_frame[k]),
-      .egr_data      (egr_data[k]),
-      .egr_valid     (egr_valid[k]),
-      .egr_sof       (egr_sof[k]),
-      .egr_err       (egr_err[k]),
-      .egr_credit    (egr_credit[k]),
-      .fab_cmd_valid (fab_cmd_valid),
-      .fab_cmd_cell  (fab_cmd_cell),
-      .fab_cmd_page  (fab_cmd_page),
-      .fab_cmd_addr  (fab_cmd_addr),
-      .fab_rd_data   (fab_rd_data),
-      .fab_rd_valid  (fab_rd_valid),
-      .fab_cal_entry (fab_cal_entry),
-      .fab_arr_valid (fab_arr_valid),
-      .fab_arr_ring  (fab_arr_ring),
-      .fab_credit    (fab_credit),
-      .fab_egr_data  (fab_egr_data),
-      .fab_egr_valid (fab_egr_valid),
-      .fab_egr_sof   (fab_egr_sof),
-      .fab_frame     (fab_frame),
-      .fab_swap      (fab_swap),
-      .fab_tdm_en    (fab_tdm_en),
-      .fab_cfg_req   (fab_cfg_req),
-      .fab_cfg_write (fab_cfg_write),
-      .fab_cfg_addr  (fab_cfg_addr),
-      .fab_cfg_wdata (fab_cfg_wdata),
-      .fab_cfg_ack   (fab_cfg_ack),
-      .fab_cfg_err   (fab_cfg_err),
-      .fab_cfg_rdata (fab_cfg_rdata),
-      .scan_en       (scan_en),
-      .scan_in       (scan_in[16 + 8*k +: 8]),
-      .scan_out      (scan_out[16 + 8*k +: 8]),
-      .test_mode     (test_mode)
+      .clk_core        (clk_core),
+      .rst_core_n      (slice_rst_n[k]),
+      .ing_data        (ing_data[k]),
+      .ing_valid       (ing_valid[k]),
+      .ing_ready       (ing_ready[k]),
+      .ing_sof         (ing_sof[k]),
+      .ing_frame       (ing_frame[k]),
+      .egr_data        (egr_data[k]),
+      .egr_valid       (egr_valid[k]),
+      .egr_sof         (egr_sof[k]),
+      .egr_err         (egr_err[k]),
+      .egr_credit      (egr_credit[k]),
+      .fab_cmd_valid   (fab_cmd_valid),
+      .fab_cmd_cell    (fab_cmd_cell),
+      .fab_cmd_page    (fab_cmd_page),
+      .fab_cmd_addr    (fab_cmd_addr),
+      .fab_rd_data     (fab_rd_data),
+      .fab_rd_valid    (fab_rd_valid),
+      .fab_cal_entry   (fab_cal_entry),
+      .fab_arr_valid   (fab_arr_valid),
+      .fab_arr_ring    (fab_arr_ring),
+      .fab_clear_valid (fab_clear_valid),
+      .fab_clear_ring  (fab_clear_ring),
+      .fab_credit      (fab_credit),
+      .fab_egr_data    (fab_egr_data),
+      .fab_egr_valid   (fab_egr_valid),
+      .fab_egr_sof     (fab_egr_sof),
+      .fab_frame       (fab_frame),
+      .fab_swap        (fab_swap),
+      .fab_tdm_en      (fab_tdm_en),
+      .fab_cfg_req     (fab_cfg_req),
+      .fab_cfg_write   (fab_cfg_write),
+      .fab_cfg_addr    (fab_cfg_addr),
+      .fab_cfg_wdata   (fab_cfg_wdata),
+      .fab_cfg_ack     (fab_cfg_ack),
+      .fab_cfg_err     (fab_cfg_err),
+      .fab_cfg_rdata   (fab_cfg_rdata),
+      .scan_en         (scan_en),
+      .scan_in         (scan_in[16 + 8*k +: 8]),
+      .scan_out        (scan_out[16 + 8*k +: 8]),
+      .test_mode       (test_mode)
     );
   end
 
@@ -603,6 +606,8 @@ module hxc_top #(
     assign read_data[k]            = '0;
     assign notice_valid[k]         = 1'b0;
     assign notice_ring[k]          = '0;
+    assign clear_valid[k]          = 1'b0;
+    assign clear_ring[k]           = '0;
     assign credit_pulse[k]         = 1'b0;
     assign slice_response_valid[k] = 1'b0;
     assign slice_response_err[k]   = 1'b0;
