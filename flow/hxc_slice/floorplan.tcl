@@ -35,7 +35,7 @@ set read_data [ports_in_order {fab_rd_data* fab_rd_valid}]
 set half [expr {[llength $read_data] / 2}]
 set south [list \
   [ports_in_order {fab_egr_data* fab_egr_valid fab_egr_sof}]              0.01 0.21 \
-  [ports_in_order {fab_credit fab_arr_* fab_frame fab_swap fab_tdm_en}]   0.21 0.24 \
+  [ports_in_order {fab_credit fab_arr_* fab_clear_* fab_frame fab_swap fab_tdm_en}]   0.21 0.24 \
   [lrange $read_data 0 [expr {$half - 1}]]                               0.24 0.46 \
   [ports_in_order {clk_core rst_core_n fab_cmd_* test_mode scan_*}]       0.46 0.54 \
   [lrange $read_data $half end]                                          0.54 0.76 \
