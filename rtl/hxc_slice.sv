@@ -1,8 +1,6 @@
 // Cross-connect slice
 
-module hxc_slice #(
-  parameter int NUM_SLICES = 8
-) (
+module hxc_slice (
   input  logic         clk_core,
   input  logic         rst_core_n,
   input  logic [255:0] ing_data,
@@ -45,6 +43,8 @@ module hxc_slice #(
   output logic [7:0]   scan_out,
   input  logic         test_mode
 );
+
+  localparam int NUM_SLICES = hxc_pkg::NUM_SLICES;
 
   logic         rst_n;
 

@@ -1,8 +1,6 @@
 // Cross-connect top
 
-module hxc_top #(
-  parameter int NUM_SLICES = 8
-) (
+module hxc_top (
   // Clocks and resets
   input  logic         clk_core,
   input  logic         clk_ahb,
@@ -123,6 +121,8 @@ module hxc_top #(
   output logic [79:0]  scan_out,
   input  logic         test_mode
 );
+
+  localparam int NUM_SLICES = hxc_pkg::NUM_SLICES;
 
   // Line ports by slice
   logic [7:0][255:0] ing_data;
@@ -545,9 +545,7 @@ module hxc_top #(
       .config_response_rdata (slice_response_rdata[k])
     );
 
-    hxc_slice #(
-      .NUM_SLICES (NUM_SLICES)
-    ) u_slice (
+    hxc_slice u_slice (
       .clk_core        (clk_core),
       .rst_core_n      (slice_rst_n[k]),
       .ing_data        (ing_data[k]),
