@@ -1,0 +1,70 @@
+# Forssa-HXC build and checks
+
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+LEVELS  := hxc_slice hxc_top
+CHECKS  := build/checks
+
+include tools/sim.mk
+
+.PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan clean
+
+# Everything that a landing must pass, in the order of their cost
+test: model-test reset-x bench flow early check-floorplan mutants
+	@echo "make test: all checks passed"
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest model/tests -q
+
+# Four-state reset simulation of the whole design
+RESET_X_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/hxc_top.json"))["files"]))') \
+  tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v tb/models/ICGx1_ASAP7_75t_L.v tests/cases/reset_x_tb.sv
+
+reset-x:
+	@mkdir -p $(CHECKS)/reset_x
+	cd $(CHECKS)/reset_x && $(FOURSTATE_SIM) $(addprefix $(CURDIR)/,$(RESET_X_FILES)) $(FOURSTATE_TOP) reset_x_tb $(FOURSTATE_SEED) 1
+
+# Lock, design and bench of each level; the slice is tested by the top's bench
+bench:
+	@for level in $(LEVELS); do \
+	  echo "bench: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CHECKS)/$$level.bench || exit 1; \
+	done
+
+mutants:
+	$(SIGNOFF) run signoff/hxc_top.toml --only mutants --out $(CHECKS)/hxc_top.mutants
+
+# Layout of each level at full size, as far as the flow goes
+slice:
+	$(MAKE) -C flow/hxc_slice place abstract
+
+top: slice
+	$(MAKE) -C flow/hxc_top place
+
+flow: top
+
+# Constraints and taps of each placed level
+early: flow
+	@for level in $(LEVELS); do \
+	  echo "early: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --early build/$$level/results/3_place.def --out $(CHECKS)/$$level.early || exit 1; \
+	done
+
+# Floorplan and scan targets of each placed level
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+check-floorplan: flow
+	$(PYTHON) flow/common/check_floorplan.py --level hxc_slice --def build/hxc_slice/results/3_place.def \
+	  --lef $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef \
+	  --utilization 56 --max-layer $$($(MAKE) -s -C flow/hxc_slice print-MAX_ROUTING_LAYER) \
+	  --reserved M6 90 30 --chains 8
+	$(PYTHON) flow/common/check_floorplan.py --level hxc_top --def build/hxc_top/results/3_place.def \
+	  --lef $(CELL_LEFS) build/hxc_slice/hxc_slice.lef \
+	  --utilization 0 --tolerance 100 --max-layer $$($(MAKE) -s -C flow/hxc_top print-MAX_ROUTING_LAYER) \
+	  --chains 16
+
+clean:
+	rm -rf build/hxc_slice build/hxc_top $(CHECKS)

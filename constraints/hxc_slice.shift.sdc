@@ -1,0 +1,58 @@
+# hxc_slice scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Shift clock
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 22 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have one typical view for every corner, so they take 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# Shift the chains with every clock gate open in test mode.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Port groups
+set line_inputs [get_ports -filter "direction == input" {ing_* egr_*}]
+set line_outputs [get_ports -filter "direction == output" {ing_* egr_*}]
+set fabric_inputs [get_ports -filter "direction == input" {fab_* rst_core_n}]
+set fabric_outputs [get_ports -filter "direction == output" fab_*]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+# Drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk_core]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $line_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $fabric_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $scan_inputs
+
+# Loads of the port buffer and of 200 um of M7 to a station
+set_load 4 $line_outputs
+set_load 30 $fabric_outputs
+set_load 4 $scan_outputs
+
+# Line edge
+set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -max 350 $line_inputs
+set_input_delay {*}$core -min 0 $line_inputs
+set_output_delay {*}$core -max 350 $line_outputs
+set_output_delay {*}$core -min 0 $line_outputs
+
+# Fabric edge and reset
+set_input_delay {*}$core -max 400 $fabric_inputs
+set_input_delay {*}$core -min 0 $fabric_inputs
+set_output_delay {*}$core -max 400 $fabric_outputs
+set_output_delay {*}$core -min 0 $fabric_outputs
+
+# Scan chains
+set_input_delay {*}$core -max 350 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 350 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
