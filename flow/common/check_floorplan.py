@@ -220,10 +220,17 @@ def check_slice(check, args, macros, sizes, pins, blockages, width, height):
                and max(tops) > height - 2.0, f"{len(bank)} bank macros, sub-bank order {order}, tops {min(tops, default=0):.1f} to {max(tops, default=0):.1f} um")
     orients = sorted({c[3] for c in macros.values()})
     check.item("macro-orientation", orients == ["N"], f"orientations {orients} (pins face west only in N)")
+    # Connection memories below the short check-bit macros of sub-banks 2 and 3
+    checks = [c for _, name, c in bank if "u_check" in name and re.search(r"g_sub\[[23]\]", name)]
     memories = [c for name, c in macros.items() if "u_calendar" in name]
-    east = [c[1] + sizes[c[0]][0] for c in memories]
-    check.item("connection-memories", len(memories) == 2 and all(e > width - 30.0 for e in east),
-               f"{len(memories)} connection memories, east edges {[round(e, 1) for e in east]} um")
+    def below(memory, check_macro):
+        width_m, height_m = sizes[memory[0]]
+        width_c = sizes[check_macro[0]][0]
+        return (memory[1] >= check_macro[1] - 0.5 and memory[1] + width_m <= check_macro[1] + width_c + 0.5
+                and memory[2] + height_m <= check_macro[2] + 1e-3)
+    placed = sum(any(below(m, c) for c in checks) for m in memories)
+    check.item("connection-memories", len(memories) == 2 and placed == 2,
+               f"{placed} of {len(memories)} connection memories below a check-bit macro of sub-bank 2 or 3")
 
     # Line ports west, fabric ports south, egress data at the west end
     def side(x, y):

@@ -54,78 +54,212 @@ proc ::scan_remove_unloaded {net} {
   odb::dbNet_destroy $net
 }
 
-# Collect the scan flops with their places
-set flops {}
+# Collect the scan flops with their places and clock domains. The chains
+# follow the placement, so every flop must be placed by now.
+set domains [dict create]
+set unplaced 0
+set count 0
 foreach inst [$block getInsts] {
-  if {[string match "${scan}*" [[$inst getMaster] getName]]} {
-    lappend flops [list {*}[::scan_centre $inst] $inst]
+  set master [$inst getMaster]
+  if {![string match "${scan}*" [$master getName]]} {
+    continue
   }
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    incr unplaced
+  }
+  set clock_pin ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} {
+      set clock_pin [[$iterm getMTerm] getName]
+    }
+  }
+  if {$clock_pin == ""} {
+    error "scan_stitch: [$inst getName] has no clock pin"
+  }
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $clock_pin"]
+  set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+  if {[llength $clocks] != 1} {
+    error "scan_stitch: [$inst getName] is clocked by {$clocks}, not by one clock"
+  }
+  dict lappend domains [lindex $clocks 0] [list {*}[::scan_centre $inst] $inst]
+  incr count
 }
-set count [llength $flops]
-set length [expr {($count + $chains - 1) / $chains}]
-if {$length > $::env(SCAN_MAX_LENGTH)} {
-  error "scan_stitch: $count flops need chains of $length, over $::env(SCAN_MAX_LENGTH)"
+if {$unplaced} {
+  error "scan_stitch: $unplaced scan flops are not placed yet"
 }
 
-# Cut the flops into upright strips west to east, one a chain, and order
-# each strip as a serpentine over an even number of columns, so that a chain
-# starts and ends at the strip's south end near the scan pins
-set flops [lsort -integer -index 0 $flops]
-set lengths {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
-  set strip [lrange $flops $first $last]
-  set low [lindex $strip 0 0]
-  set high [lindex $strip end 0]
-  set columns [expr {2 * max(1, round(($high - $low) / double(16 * $dbu)))}]
-  set width [expr {max(1, ($high - $low + 1)) / double($columns)}]
-  set order {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set members {}
-    foreach flop $strip {
-      if {min($columns - 1, int(([lindex $flop 0] - $low) / $width)) == $column} {
-        lappend members $flop
-      }
+# Give each clock domain chains in proportion to its flops, at least one,
+# and none longer than the limit
+set limit $::env(SCAN_MAX_LENGTH)
+set shares [dict create]
+dict for {clock flops} $domains {
+  dict set shares $clock [expr {max(1, ([llength $flops] + $limit - 1) / $limit)}]
+}
+while {[tcl::mathop::+ {*}[dict values $shares]] < $chains} {
+  set longest ""
+  dict for {clock share} $shares {
+    set length [expr {[llength [dict get $domains $clock]] / double($share)}]
+    if {$longest == "" || $length > $longest_length} {
+      set longest $clock
+      set longest_length $length
     }
-    set members [lsort -integer -index 1 $members]
-    if {$column % 2} {
+  }
+  dict incr shares $longest
+}
+if {[tcl::mathop::+ {*}[dict values $shares]] > $chains} {
+  error "scan_stitch: the clock domains need [tcl::mathop::+ {*}[dict values $shares]] chains of at most\
+    $limit flops, over $chains"
+}
+
+# Return the centre of a port's pin
+proc ::scan_pin_centre {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Order a lane of flops away from the pins (or back towards them) in bins
+# of distance, each bin swept across the lane in turn, so that a step
+# between neighbours stays short
+proc ::scan_lane {lane outward step} {
+  set bins [dict create]
+  foreach flop $lane {
+    dict lappend bins [expr {int([lindex $flop 4] / $step)}] $flop
+  }
+  set order {}
+  set sweep 0
+  foreach bin [lsort -integer [dict keys $bins]] {
+    set members [lsort -real -index 3 [dict get $bins $bin]]
+    if {$sweep % 2} {
       set members [lreverse $members]
     }
     lappend order {*}$members
+    incr sweep
   }
-
-  # Move a synchronizer's first stage from the chain's end to its start
-  for {set tries 0} {$tries < [llength $order] && [::scan_not_last [lindex $order end 2]]} {incr tries} {
-    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  if {!$outward} {
+    set order [lreverse $order]
   }
-  if {[::scan_not_last [lindex $order end 2]]} {
-    error "scan_stitch: chain $chain can only end on a synchronizer"
-  }
-
-  # Connect scan_in, each flop's output to the next scan input, and the
-  # last output to scan_out, taking that port off its tie cell
-  set net [::scan_port_net $block "$::env(SCAN_IN)\[$chain\]"]
-  foreach flop $order {
-    set inst [lindex $flop 2]
-    [$inst findITerm SI] disconnect
-    [$inst findITerm SI] connect $net
-    set output [$inst findITerm QN]
-    if {[$output getNet] == "NULL"} {
-      $output connect [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
-    }
-    set net [$output getNet]
-  }
-  set out_port [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
-  set old [$out_port getNet]
-  if {$old != "NULL"} {
-    $out_port disconnect
-    ::scan_remove_unloaded $old
-  }
-  $out_port connect $net
-  lappend lengths [llength $order]
+  return $order
 }
-puts "scan_stitch: $count flops in $chains chains of $lengths"
+
+# Stitch each domain's chains as loops from its scan pins. The flops are
+# cut into wedges around the pins, one a chain, and each chain runs out
+# along one half of its wedge and back along the other. Where a wedge holds
+# no flop near the pins, the long step to it would fall on the scan ports,
+# whose paths have a port budget, so the flops nearest the pins are shared
+# out first: each chain starts and ends on a few of them. The chains are
+# numbered domain by domain, in the order of the clock names.
+set first_chain 0
+set lengths [dict create]
+set step [expr {10 * $dbu}]
+set head 4
+foreach clock [lsort [dict keys $domains]] {
+  set flops [dict get $domains $clock]
+  set share [dict get $shares $clock]
+  set indices {}
+  set pin_x 0.0
+  set pin_y 0.0
+  for {set chain $first_chain} {$chain < $first_chain + $share} {incr chain} {
+    lassign [::scan_pin_centre $block "$::env(SCAN_IN)\[$chain\]"] in_x in_y
+    lassign [::scan_pin_centre $block "$::env(SCAN_OUT)\[$chain\]"] out_x out_y
+    lappend indices [list $chain $in_x $in_y $out_x $out_y]
+    set pin_x [expr {$pin_x + ($in_x + $out_x) / 2.0 / $share}]
+    set pin_y [expr {$pin_y + ($in_y + $out_y) / 2.0 / $share}]
+  }
+
+  # Measure each flop's angle from the line between the pins and the
+  # domain's centre, and its distance from the pins
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 0}]] / double([llength $flops])}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / double([llength $flops])}]
+  set axis [expr {atan2($centre_y - $pin_y, $centre_x - $pin_x)}]
+  set ux [expr {cos($axis)}]
+  set uy [expr {sin($axis)}]
+  set flops [lmap flop $flops {
+    lassign $flop x y inst
+    set dx [expr {$x - $pin_x}]
+    set dy [expr {$y - $pin_y}]
+    list $x $y $inst [expr {atan2($ux * $dy - $uy * $dx, $ux * $dx + $uy * $dy)}] [expr {hypot($dx, $dy)}]
+  }]
+
+  # Split the flops nearest the pins from the rest, each part by angle
+  set flops [lsort -real -index 4 $flops]
+  set near_count [expr {min(2 * $head * $share, [llength $flops] / 2)}]
+  set near [lsort -real -index 3 [lrange $flops 0 [expr {$near_count - 1}]]]
+  set far [lsort -real -index 3 [lrange $flops $near_count end]]
+
+  # Give the wedges to the chains in the order of their pins across the axis
+  set indices [lsort -real -index 5 [lmap entry $indices {
+    lassign $entry chain in_x in_y out_x out_y
+    list {*}$entry [expr {$ux * (($in_y + $out_y) / 2.0 - $pin_y) - $uy * (($in_x + $out_x) / 2.0 - $pin_x)}]
+  }]]
+  for {set wedge 0} {$wedge < $share} {incr wedge} {
+    lassign [lindex $indices $wedge] chain in_x in_y out_x out_y
+    set lanes {}
+    foreach part [list $near $far] {
+      set total [llength $part]
+      set members [lrange $part [expr {$wedge * $total / $share}] [expr {($wedge + 1) * $total / $share - 1}]]
+      set half [expr {[llength $members] / 2}]
+      lappend lanes [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]
+    }
+    lassign $lanes near_low near_high far_low far_high
+
+    # Start on the side of the wedge that faces the scan input
+    set in_side [expr {$ux * ($in_y - $pin_y) - $uy * ($in_x - $pin_x)}]
+    set out_side [expr {$ux * ($out_y - $pin_y) - $uy * ($out_x - $pin_x)}]
+    if {$in_side <= $out_side} {
+      set order [concat [::scan_lane $near_low 1 $step] [::scan_lane $far_low 1 $step] \
+        [::scan_lane $far_high 0 $step] [::scan_lane $near_high 0 $step]]
+    } else {
+      set order [concat [::scan_lane $near_high 1 $step] [::scan_lane $far_high 1 $step] \
+        [::scan_lane $far_low 0 $step] [::scan_lane $near_low 0 $step]]
+    }
+
+    # Move a synchronizer's first stage from the chain's end to its start
+    for {set tries 0} {$tries < [llength $order] && [::scan_not_last [lindex $order end 2]]} {incr tries} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    }
+    if {[::scan_not_last [lindex $order end 2]]} {
+      error "scan_stitch: chain $chain can only end on a synchronizer"
+    }
+
+    # Connect scan_in, each flop's output to the next scan input, and the
+    # last output to scan_out, taking that port off its tie cell
+    set net [::scan_port_net $block "$::env(SCAN_IN)\[$chain\]"]
+    set wire 0.0
+    set previous [list $in_x $in_y]
+    foreach flop $order {
+      set inst [lindex $flop 2]
+      [$inst findITerm SI] disconnect
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      if {[$output getNet] == "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
+      }
+      set net [$output getNet]
+      set wire [expr {$wire + abs([lindex $flop 0] - [lindex $previous 0]) + abs([lindex $flop 1] - [lindex $previous 1])}]
+      set previous [lrange $flop 0 1]
+    }
+    set out_port [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+    set old [$out_port getNet]
+    if {$old != "NULL"} {
+      $out_port disconnect
+      ::scan_remove_unloaded $old
+    }
+    $out_port connect $net
+    set wire [expr {$wire + abs($out_x - [lindex $previous 0]) + abs($out_y - [lindex $previous 1])}]
+    set first [lindex $order 0]
+    set last [lindex $order end]
+    puts [format "scan_stitch: chain %2d %s, %4d flops, first %.1f um from its input, last %.1f um from its output,\
+      %.0f um of wire" $chain $clock [llength $order] \
+      [expr {(abs([lindex $first 0] - $in_x) + abs([lindex $first 1] - $in_y)) / double($dbu)}] \
+      [expr {(abs([lindex $last 0] - $out_x) + abs([lindex $last 1] - $out_y)) / double($dbu)}] \
+      [expr {$wire / $dbu}]]
+    dict set lengths $chain [llength $order]
+  }
+  incr first_chain $share
+}
+puts "scan_stitch: $count flops in $chains chains of [lmap chain [lsort -integer [dict keys $lengths]] {dict get $lengths $chain}],\
+  by clock domain\
+  ([join [lmap clock [lsort [dict keys $shares]] {format "%s %d" $clock [dict get $shares $clock]}] {, }])"
 
 # Take out the buffers and inverters that placement put on the scan enable,
 # so that the tree below is built by location in one piece

@@ -30,18 +30,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PNR = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place report picture all clean FORCE
+.PHONY: synth floorplan place report picture abstract all clean FORCE
 all: place
-
-# Kit files, as the stock flow resolves them for this level
-$(BUILD)/kit.mk: $(LEVEL_DIR)/config.mk $(COMMON_DIR)/stages.mk
-	@mkdir -p $(@D)
-	@$(ORFS) print-LIB_FILES print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-PLATFORM_DIR \
-	  print-TIEHI_CELL_AND_PORT print-TIELO_CELL_AND_PORT \
-	  | sed -n 's/^\([A-Z_]*\): /KIT_\1 := /p' > $@.new
-	@mv $@.new $@
-
-include $(BUILD)/kit.mk
 
 # Write a stage's input sums, and touch the file only if one changed, so
 # that a stage is redone when the content of its inputs changes and never
@@ -51,11 +41,29 @@ $(BUILD)/$(1).inputs: $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@echo '$(3)' >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed" >&2; fi
 endef
 
-# Synthesis
-SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)/flow.mk $(BUILD)/kit.mk
+# Kit files, as the stock flow resolves them for this level, and the Liberty
+# of each corner for the timing views. KIT_SETTINGS holds the level's own
+# settings that the stock flow reads, such as the paths of a block's views.
+VIEW_CORNERS := slow:WC typ:TC fast:BC
+$(eval $(call stage_inputs,kit,$(LEVEL_DIR)/config.mk $(COMMON_DIR)/stages.mk,$(KIT_SETTINGS) $(VIEW_CORNERS)))
+
+$(BUILD)/kit.mk: $(BUILD)/kit.inputs
+	@mkdir -p $(@D)
+	@$(ORFS) print-LIB_FILES print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-PLATFORM_DIR \
+	  print-TIEHI_CELL_AND_PORT print-TIELO_CELL_AND_PORT \
+	  | sed -n 's/^\([A-Z_]*\): /KIT_\1 := /p' > $@.new
+	@$(foreach view,$(VIEW_CORNERS),$(ORFS) CORNER=$(word 2,$(subst :, ,$(view))) print-LIB_FILES \
+	  | sed -n 's/^LIB_FILES: /KIT_LIB_FILES_$(word 1,$(subst :, ,$(view))) := /p' >> $@.new;)
+	@mv $@.new $@
+
+include $(BUILD)/kit.mk
+
+# Synthesis, which reads every Liberty and LEF of the kit, a block's views too
+SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)/flow.mk $(LEVEL_DIR)/config.mk \
+  $(BUILD)/kit.mk $(KIT_LIB_FILES) $(KIT_TECH_LEF) $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS)
 $(eval $(call stage_inputs,synth,$(SYNTH_INPUTS),$(TOP) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)))
 
 synth: $(RESULTS)/1_synth.odb
@@ -121,5 +129,36 @@ $(BUILD)/$(LEVEL)_place.png: $(RESULTS)/3_place.def $(COMMON_DIR)/picture.tcl
 	  > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 	@echo "picture: $@"
 
+# Abstract of a hardened level, from the placed or routed database: the LEF
+# and a Liberty view of each corner, each view in a session of its own with
+# only its corner loaded
+ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_VIEWS = $(BUILD)/$(LEVEL).lef $(foreach view,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(word 1,$(subst :, ,$(view))).lib)
+ABSTRACT_INPUTS = $(RESULTS)/$(ABSTRACT_SOURCE).odb $(wildcard $(RESULTS)/$(ABSTRACT_SOURCE).spef) $(SDC) \
+  $(COMMON_DIR)/abstract_lef.tcl $(COMMON_DIR)/abstract_view.tcl $(COMMON_DIR)/stages.mk $(BUILD)/kit.mk \
+  $(foreach view,$(VIEW_CORNERS),$(KIT_LIB_FILES_$(word 1,$(subst :, ,$(view)))))
+$(eval $(call stage_inputs,abstract,$(ABSTRACT_INPUTS),$(ABSTRACT_SOURCE) $(ABSTRACT_SDC_SWITCHES)))
+
+abstract: $(ABSTRACT_VIEWS)
+
+$(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.inputs
+	@mkdir -p $(LOGS)
+	ODB=$(RESULTS)/$(ABSTRACT_SOURCE).odb LEF=$@ \
+	  $(PNR) $(COMMON_DIR)/abstract_lef.tcl > $(LOGS)/abstract_lef.log 2>&1 || (tail -20 $(LOGS)/abstract_lef.log; exit 1)
+	@sed -n '/^abstract:/p' $(LOGS)/abstract_lef.log
+
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/abstract.inputs
+	@mkdir -p $(LOGS)
+	$(ABSTRACT_SDC_SWITCHES) ODB=$(RESULTS)/$(ABSTRACT_SOURCE).odb STAGE=$(ABSTRACT_SOURCE) \
+	SPEF=$(RESULTS)/$(ABSTRACT_SOURCE).spef SDC_FILE=$(SDC) PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+	LIB_FILES='$(KIT_LIB_FILES_$*)' CELL=$(TOP) LIBRARY=$(TOP)_$* VIEW=$@ VIEW_SDC=$(LOGS)/abstract_$*.sdc \
+	  $(PNR) $(COMMON_DIR)/abstract_view.tcl > $(LOGS)/abstract_$*.log 2>&1 || (tail -20 $(LOGS)/abstract_$*.log; exit 1)
+	@sed -n '/^abstract:/p' $(LOGS)/abstract_$*.log
+
+# Print one setting of the stock flow for this level, as its bare value
+print-%:
+	@$(ORFS) print-$* | sed -n 's/^$*: //p'
+
 clean:
-	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(BUILD)/objects $(BUILD)/*.inputs $(BUILD)/synth $(BUILD)/kit.mk
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(BUILD)/objects $(BUILD)/*.inputs $(BUILD)/synth $(BUILD)/kit.mk \
+	  $(ABSTRACT_VIEWS)

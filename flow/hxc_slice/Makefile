@@ -19,5 +19,9 @@ FLOORPLAN_GENERATOR = mkdir -p $(REPORTS) && python3 $(HERE)/floorplan.py --netl
   $(if $(strip $(SLICE_OUTLINE)),--outline $(SLICE_OUTLINE)) --output $(BUILD)/floorplan.mk \
   > $(REPORTS)/floorplan_outline.txt && cat $(REPORTS)/floorplan_outline.txt
 
+# Timing views: scan_en and test_mode free so that the views keep the scan
+# arcs, and no driving cells
+ABSTRACT_SDC_SWITCHES = HXC_TIMING_VIEWS=1 HXC_SCAN_FREE=1
+
 include $(HERE)/../../tools/flow.mk
 include $(COMMON)/stages.mk

@@ -13,8 +13,11 @@ from count_cells import read_instances, read_lef_sizes  # noqa: E402
 BANK = re.compile(r"^u_bank/g_sub\[(\d+)\]\.")
 CALENDAR = re.compile(r"^u_calendar/u_cm(\d+)/")
 
-# Vertical routing pitches in the pin channels (M3 and M5 tracks)
+# Vertical routing pitches in the pin channels (M3 and M5 tracks), and the
+# pitch of the line pins on the west edge (M4)
 VERTICAL_PITCHES = (0.036, 0.048)
+LINE_PIN_PITCH = 0.048
+LINE_PORTS = re.compile(r"^\s*(?:input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(?:ing|egr)_\w+;", re.M)
 
 # A channel's pins may take at most this share of its vertical tracks. A
 # 5.2 um channel whose 267 pins needed 109% of them failed to route.
@@ -29,6 +32,7 @@ MACRO_STEP_Y = 0.048
 MARGIN_X = 0.432
 MARGIN_Y = 0.54
 HALO_Y = 2.0
+PIN_MARGIN = 0.5
 TAP_DISTANCE = 25.0
 
 # Placement adds buffers and resizes cells beyond the netlist (7 to 10 points
@@ -45,6 +49,13 @@ def signal_pins(lef_files, master):
         if body:
             return len(re.findall(r"USE SIGNAL", body.group(1)))
     raise SystemExit(f"floorplan: no LEF for {master}")
+
+
+def line_ports(netlist):
+    """Count the bits of the line ports in the netlist's port declarations."""
+    with open(netlist) as verilog:
+        text = verilog.read()
+    return sum(abs(int(high) - int(low)) + 1 if high else 1 for high, low in LINE_PORTS.findall(text))
 
 
 def snap_up(value, step):
@@ -80,12 +91,21 @@ def main():
     tracks_per_um = sum(1.0 / pitch for pitch in VERTICAL_PITCHES)
     channel = snap_up(pins / (tracks_per_um * CHANNEL_FILL), SITE_WIDTH)
 
-    # Width of the macro row, and the least height for the row over the calendar
+    # Width of the macro row. The connection memories sit below the check-bit
+    # macros, so the least height is the row over one M4 track for each line
+    # port on the west edge below it.
     row_width = sum(sizes[master][0] for _, master in bank) + len(bank) * channel
     core_width = snap_up(row_width, SITE_WIDTH)
     bank_height = max(sizes[master][1] for _, master in bank)
+    check_height = min(sizes[master][1] for _, master in bank)
     calendar_height = max(sizes[master][1] for master in calendar)
-    least_core_height = snap_up(bank_height + HALO_Y + calendar_height + 2 * MACRO_STEP_Y, ROW_HEIGHT)
+    if calendar_height + check_height > bank_height:
+        raise SystemExit(f"floorplan: a connection memory ({calendar_height} um) does not fit below a "
+                         f"check-bit macro ({check_height} um) in the {bank_height} um row")
+    ports = line_ports(args.netlist)
+    if not ports:
+        raise SystemExit("floorplan: no line ports (ing_*, egr_*) in the netlist")
+    least_core_height = snap_up(bank_height + ports * LINE_PIN_PITCH + 2 * PIN_MARGIN, ROW_HEIGHT)
 
     # Placed cell area: netlist cells, their scan twins, taps and repair
     macro_area = sum(sizes[master][0] * sizes[master][1] for master, _ in instances if sizes[master][2] == "BLOCK")
@@ -118,12 +138,13 @@ def main():
         core_height = math.floor((die_height - 2 * MARGIN_Y) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
         if core_width < row_width - 1e-6 or core_height < least_core_height - 1e-6:
             raise SystemExit(f"floorplan: outline {die_width} x {die_height} um is below the macro row "
-                             f"({row_width:.2f} um) or the row over the calendar ({least_core_height:.2f} um)")
+                             f"({row_width:.2f} um) or the row over the line pins ({least_core_height:.2f} um)")
     utilization = 100.0 * (placed_area(core_height) + macro_area) / (core_width * core_height)
 
     print(f"floorplan: {len(registers)} registers, cells {cell_area:.0f} um2, scan {scan_area:.0f} um2, "
           f"macros {macro_area:.0f} um2")
     print(f"floorplan: channel {channel:.3f} um for {pins} pins, macro row {row_width:.2f} um")
+    print(f"floorplan: {ports} line ports, least core height {least_core_height:.2f} um")
     print(f"floorplan: outline {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um"
           f"{' (frozen)' if args.outline else ''}")
     print(f"floorplan: estimated placed utilization {utilization:.1f}% against {args.utilization:.0f}%")

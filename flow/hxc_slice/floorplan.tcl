@@ -19,27 +19,31 @@ foreach inst [$block getInsts] {
     set row_height [expr {max($row_height, [[$inst getMaster] getHeight] / double($dbu))}]
   }
 }
-set band_top [expr {$core_uy - $row_height - $::env(SLICE_HALO_Y)}]
+set row_bottom [expr {$core_uy - $row_height}]
 
-# Place line ports on the west edge of the logic band, egress below ingress
-# so that the egress sits near the fabric edge
+# Place line ports on the west edge below the macro row, egress below
+# ingress so that the egress sits near the fabric edge. The outline leaves
+# them one M4 track each, the halo under the row included.
 set line_ports [concat [ports_in_order {egr_data* egr_valid egr_sof egr_err egr_credit}] \
   [ports_in_order {ing_data* ing_valid ing_ready ing_sof ing_frame}]]
-place_edge_pins west M4 $line_ports [expr {$core_ly + 0.5}] [expr {$band_top - 0.5}]
+place_edge_pins west M4 $line_ports [expr {$core_ly + 0.5}] [expr {$row_bottom - 0.5}]
 
 # Place fabric ports on the south edge, west to east: egress data within
 # about 120 um of the line edge for the ECC stage, read data and the read
 # command around the clock at the centre, configuration and calendar east
-# next to the connection memories
+# next to the connection memories. The scan ports go to the east end,
+# which lies next to the column channel in both columns of the top, because
+# the top feeds them from the spine's west end within one core cycle.
 set read_data [ports_in_order {fab_rd_data* fab_rd_valid}]
 set half [expr {[llength $read_data] / 2}]
 set south [list \
   [ports_in_order {fab_egr_data* fab_egr_valid fab_egr_sof}]              0.01 0.21 \
   [ports_in_order {fab_credit fab_arr_* fab_clear_* fab_frame fab_swap fab_tdm_en}]   0.21 0.24 \
   [lrange $read_data 0 [expr {$half - 1}]]                               0.24 0.46 \
-  [ports_in_order {clk_core rst_core_n fab_cmd_* test_mode scan_*}]       0.46 0.54 \
+  [ports_in_order {clk_core rst_core_n fab_cmd_* test_mode scan_en}]     0.46 0.54 \
   [lrange $read_data $half end]                                          0.54 0.76 \
   [ports_in_order {fab_cfg_* fab_cal_entry*}]                            0.76 0.86 \
+  [ports_in_order {scan_in* scan_out*}]                                  0.88 0.94 \
 ]
 foreach {ports from to} $south {
   place_edge_pins south M5 $ports [expr {$core_lx + $from * $core_width}] [expr {$core_lx + $to * $core_width}]

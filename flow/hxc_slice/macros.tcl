@@ -35,6 +35,7 @@ set calendar [lsort -integer -index 0 $calendar]
 # edge, rounded down to the M4 track step so that the pins stay on track.
 set x [expr {[$core xMin] + $channel}]
 set row_bottom [$core yMax]
+set check_macros [dict create]
 foreach entry $bank {
   set inst [lindex $entry 3]
   set master [$inst getMaster]
@@ -43,6 +44,9 @@ foreach entry $bank {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   set row_bottom [expr {min($row_bottom, $y)}]
+
+  # Note the last macro of each sub-bank, its check bits
+  dict set check_macros [lindex $entry 0] $inst
   puts [format "macros: %-36s %s at %.3f %.3f" [$inst getName] [$master getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set x [expr {$x + [$master getWidth] + $channel}]
@@ -51,21 +55,23 @@ if {$x - $channel > [$core xMax]} {
   error "macros: the row ends at [expr {($x - $channel) / double($dbu)}] um, past the core"
 }
 
-# Place the connection memories at the east end of the fabric edge, next to
-# the calendar pins, each with its own channel to the west
-set x [$core xMax]
-set y [expr {(([$core yMin] + $step_y - 1) / $step_y) * $step_y}]
-foreach entry [lreverse $calendar] {
+# Place the connection memories below the check-bit macros of sub-banks 2
+# and 3, at the east end of the row near the read engine and the calendar
+# pins, pins west into the same channels
+foreach entry $calendar sub_bank {2 3} {
   set inst [lindex $entry 1]
   set master [$inst getMaster]
-  set x [expr {$x - [$master getWidth]}]
+  set check [dict get $check_macros $sub_bank]
+  set x [[$check getBBox] xMin]
   $inst setOrient R0
-  $inst setLocation $x $y
+  $inst setLocation $x $row_bottom
   $inst setPlacementStatus FIRM
   puts [format "macros: %-36s %s at %.3f %.3f" [$inst getName] [$master getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  if {$y + [$master getHeight] + round($::env(SLICE_HALO_Y) * $dbu) > $row_bottom} {
-    error "macros: [$inst getName] reaches into the macro row"
+    [expr {$x / double($dbu)}] [expr {$row_bottom / double($dbu)}]]
+  if {$row_bottom + [$master getHeight] > [[$check getBBox] yMin]} {
+    error "macros: [$inst getName] overlaps [$check getName]"
   }
-  set x [expr {$x - $channel}]
+  if {[$master getWidth] > [[$check getMaster] getWidth]} {
+    error "macros: [$inst getName] is wider than [$check getName]"
+  }
 }

@@ -8,6 +8,7 @@ COMMON := $(abspath $(HERE)/../common)
 SLICE_LEF      ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice.lef)
 SLICE_LIB_SLOW ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_slow.lib)
 export SLICE_LEF SLICE_LIB_SLOW
+KIT_SETTINGS = $(SLICE_LEF) $(SLICE_LIB_SLOW)
 
 # Check the slice abstract before any stage reads it
 ifeq ($(filter clean,$(MAKECMDGOALS)),)

@@ -9,6 +9,10 @@ import sys
 from pathlib import Path
 
 CHANNEL_UM = 12.0
+
+# Slice placement moves each slice by up to one M4 or M5 pitch so that its
+# pins fall on the top's tracks, so the channels are planned that much short
+PIN_SNAP_UM = 0.048
 EDGE_STRIP_UM = 5.0
 SPINE_UM = 120.0
 BUMP_PITCH_UM = 50.0
@@ -63,15 +67,15 @@ def snap_near(value, grid):
 def derive(slice_w, slice_h, site_w, row_h):
     # Columns: edge strip, west slices, channel, east slices, edge strip
     west_x = snap_up(EDGE_STRIP_UM, site_w)
-    east_x = snap_down(west_x + slice_w + CHANNEL_UM, site_w)
+    east_x = snap_down(west_x + slice_w + CHANNEL_UM - PIN_SNAP_UM, site_w)
     die_w = snap_up(east_x + slice_w + EDGE_STRIP_UM, site_w)
 
     # Rows from the bottom; channels stay at most 12 um
     lower_outer_y = snap_up(EDGE_STRIP_UM, row_h)
-    lower_inner_y = snap_down(lower_outer_y + slice_h + CHANNEL_UM, row_h)
+    lower_inner_y = snap_down(lower_outer_y + slice_h + CHANNEL_UM - PIN_SNAP_UM, row_h)
     spine_y0 = lower_inner_y + slice_h
     upper_inner_y = snap_near(spine_y0 + SPINE_UM, row_h)
-    upper_outer_y = snap_down(upper_inner_y + slice_h + CHANNEL_UM, row_h)
+    upper_outer_y = snap_down(upper_inner_y + slice_h + CHANNEL_UM - PIN_SNAP_UM, row_h)
     core_y1 = snap_up(upper_outer_y + slice_h, row_h)
     die_h = snap_up(core_y1 + EDGE_STRIP_UM, row_h)
 

@@ -33,13 +33,15 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_m6_p
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch $grid_m7_pitch \
   -offset [pair_offset $grid_m7_centre $core_x0 0.544 0.192 $grid_m7_pitch]
 
-# Centre an M8 and an M9 strap of each rail under every bump
+# Centre an M8 and an M9 strap of each rail under every bump. They run to
+# the die edge, because the pads of the outer bumps come within a few um of
+# it, where straps that end at the core would miss part of the pad.
 set bump_x [lindex $bumps_VDD 0 0]
 set bump_y [lindex $bumps_VDD 0 1]
 add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -starts_with POWER \
-  -offset [strap_offset $bump_y $core_y0 5.0]
+  -offset [strap_offset $bump_y $core_y0 5.0] -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -starts_with POWER \
-  -offset [strap_offset $bump_x $core_x0 5.0]
+  -offset [strap_offset $bump_x $core_x0 5.0] -extend_to_boundary
 
 # Join the layers. V6 and V8 arrays need a wider cut pitch than the default,
 # else the via spacing rules fail in the GDS.

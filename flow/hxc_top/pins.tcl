@@ -73,8 +73,31 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins: $line_count line ports beside their slices"
 
-# Order the spine ports: AHB, clocks and resets, then test
-proc port_rank { name } {
+# Find the scan ports that serve one slice alone, and the side of the spine
+# that the slice lies on
+set spine_middle [expr { ([lindex $floorplan_spine 1] + [lindex $floorplan_spine 3]) / 2.0 }]
+set slice_side [dict create]
+foreach name $spine_ports {
+  set net [[$block findBTerm $name] getNet]
+  if { ![string match scan_* $name] || $net eq "NULL" } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 1 || [[[[lindex $iterms 0] getInst] getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set box [[lindex $iterms 0] getBBox]
+  dict set slice_side $name [expr { [ord::dbu_to_microns [$box yMin]] > $spine_middle ? "upper" : "lower" }]
+}
+
+# Order the spine ports: the upper slices' scan ports, AHB, clocks and
+# resets, test, the spine's scan ports, and the lower slices' scan ports.
+# Each slice's chains then take the shortest way from the port, which the
+# core clock allows only just for the far column.
+proc port_rank { sides name } {
+  if { [dict exists $sides $name] } {
+    return [expr { [dict get $sides $name] eq "upper" ? -1 : 7 }]
+  }
   foreach {pattern rank} {ahb_* 0 clk_ahb 1 rst_ahb_n 1 clk_core 2 rst_core_n 2 test_mode 3 scan_en 3 scan_in* 4 scan_out* 5} {
     if { [string match $pattern $name] } {
       return $rank
@@ -82,10 +105,11 @@ proc port_rank { name } {
   }
   return 6
 }
-proc by_rank { a b } {
-  return [expr { [port_rank $a] - [port_rank $b] }]
+proc by_rank { sides a b } {
+  return [expr { [port_rank $sides $a] - [port_rank $sides $b] }]
 }
-set spine_ports [lsort -command by_rank [lsort -dictionary $spine_ports]]
+set spine_ports [lsort -command [list by_rank $slice_side] [lsort -dictionary $spine_ports]]
+puts "pins: [dict size $slice_side] scan ports of single slices at the ends of the spine's west edge"
 
 # Spread them from the top of the spine's west end down
 set top [expr { [lindex $floorplan_spine 3] - 2.0 }]
