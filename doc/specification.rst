@@ -23,16 +23,22 @@ throughput scales with it. The ports of all eight slices stay at the top, so a
 smaller build keeps its pinout.
 
 The first synthesis counted the cells of each level, and ``NUM_SLICES`` was
-set to the value in range that comes nearest 268,000 cells in all (8 slices
-plus the top). The count and the choice are kept in the table below.
+set to the value in range that comes nearest 268,000 cells in all
+(``NUM_SLICES`` slices plus the top). Both levels came out well under the
+plan's estimates (29,000 and 36,000 for the top's own logic is the plan), so
+the largest value in range is the nearest. The count and the choice:
 
-===========================  ===========  =================================
-Item                         Cells        Source
-===========================  ===========  =================================
-Slice, synthesized           see runs/    first synthesis of ``hxc_slice``
-Top own logic, synthesized   see runs/    first synthesis of ``hxc_top``
-``NUM_SLICES``               8            nearest 268,000 in the range
-===========================  ===========  =================================
+=============================  ==========  ====================================
+Item                           Cells       Run
+=============================  ==========  ====================================
+Slice, synthesized             16,855      slice placement 02 (runs/)
+Top own logic, synthesized     37,883      top placement 02 (runs/)
+Whole design with 8 slices     172,723     8 x 16,855 + 37,883
+``NUM_SLICES``                 8           nearest 268,000 in the range 4 to 8
+=============================  ==========  ====================================
+
+``NUM_SLICES`` is a constant of the package ``hxc_pkg``, which both levels
+read, because a hardened partition takes no parameter from its parent.
 
 Data flow
 ---------
@@ -177,19 +183,23 @@ fakeram7_256x32        6      8.36 x 42.0         2,107
 =====================  =====  ==================  ===========
 
 The twelve bank macros form one row along the north edge in sub-bank order,
-pins facing west, and take 8 x 16.72 + 4 x 8.36 = 167.2 um of the row. A
-260 um wide slice then leaves (260 - 167.2) / 12 = 7.7 um of pin channel
-beside each macro. A 256x128 macro has 267 signal pins on its west edge, and
-the channel gives about 214 vertical M3 tracks and 160 M5 tracks, so the pins
-fan out on both. The two connection memories sit at the east edge next to the
-fabric edge. The logic fills the band below the macro row, 44 um tall in a
-128 um slice, with the ingress and egress near the west edge and the read
-engine near the fabric edge.
+pins facing west, and take 8 x 16.72 + 4 x 8.36 = 167.2 um of the row. The
+slice is 262.7 um wide, which leaves (262.7 - 167.2) / 12 = 7.9 um of pin
+channel beside each macro. A 256x128 macro has 267 signal pins on its west
+edge, and the channel gives about 220 vertical M3 tracks and 165 M5 tracks, so
+the pins fan out on both. The check-bit macros are half as tall as the data
+macros, and the two connection memories sit directly below the check-bit
+macros of sub-banks 2 and 3, at the east end of the row next to the read
+engine. The logic fills the band below the macro row, with the ingress and
+egress near the west edge and the read engine near the fabric edge.
 
-With 29,000 cells of about 0.14 um2 (4,000 um2 with taps and buffers), 56%
-gives a core of (13,342 + 4,000) / 0.56 = 31,000 um2, close to the first
-estimate of 260 x 128 um = 33,280 um2. The outline follows from the placed
-count at RTL freeze.
+The height follows from the count. With 16,855 synthesized cells the placed
+standard cells with taps and buffers take about 3,000 um2, so 56% gives a
+core of (13,343 + 3,000) / 0.56 = 29,200 um2, or 262.7 x 112.3 um (slice
+placement 02). The band below the macro row is then 28 um tall, and it must
+also give each of the 520 line pins an M4 track on the west edge below the
+row, which it just does. The first estimate of the plan was 260 x 128 um. The
+outline is fixed at RTL freeze from the count at that time.
 
 Pins by edge, unmirrored:
 
@@ -197,8 +207,11 @@ Pins by edge, unmirrored:
 Edge         Ports                                              Pins
 ===========  =================================================  ======
 West         ``ing_*``, ``egr_*`` (line)                        520
-South        ``fab_*``, clock, reset, scan, ``test_mode``       about 720
+South        ``fab_*``, clock, reset, scan, ``test_mode``       719
 ===========  =================================================  ======
+
+The scan pins sit at the east end of the south edge, so that each slice's
+chains reach the end of the spine nearest it.
 
 The egress data pins (``fab_egr_*``) sit at the west end of the south edge,
 because the ECC stage closes only when they lie within about 120 um of the line
@@ -228,10 +241,11 @@ Lower       slice 6, MX           slice 7, R180
 outer
 ==========  ====================  =========================================
 
-With 260 x 128 um slices, 12 um channels, a 120 um spine and a 5 um strip for
-port buffers along each die edge, the die is 5 + 260 + 12 + 260 + 5 = 542 um
-wide and 5 + 2 x (128 + 12 + 128) + 120 + 5 = 666 um tall, about 0.36 mm2.
-The line ports of each slice lie on the die edge beside it.
+With 262.7 x 112.3 um slices, channels of just under 12 um, a 120 um spine
+and a 5 um strip for port buffers along each die edge, the die is 547.4 um
+wide and 603.2 um tall, about 0.33 mm2 (top placement 02). The plan's first
+estimate, from 260 x 128 um slices, was 542 x 666 um. The line ports of each
+slice lie on the die edge beside it.
 
 The outer slices' fabric buses cross the inner slices on M7, which the slices
 never use, so the partition has no feedthroughs. Stations and repeaters sit
@@ -267,8 +281,9 @@ Budgets
 ===================================  =============================================
 Item                                 Budget
 ===================================  =============================================
-Slice line ports                     0.350 ns in and out (330 ps outside, 20 ps for
-                                     the top's port buffer)
+Slice line ports                     0.360 ns in and out (330 ps outside, 30 ps for
+                                     the top's port buffer, which takes 23 ps at the
+                                     slow corner; the plan's first figure was 0.350)
 Slice fabric ports                   0.400 ns in and out, registered at the edge
 Station to slice                     one cycle, about 200 um of M7
 Clock skew, station to slice port    20 ps at most

@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at the slow corner
+with 5% derate and 22 ps setup uncertainty, at placement unless the stage
+says otherwise. Hold is before any hold repair. Overflow is global-route
+overflow in tracks. Area is the core area of the level.
+
+====================  ==========  ========  ==========  =========  ========  =====  ================
+Run                   Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)
+====================  ==========  ========  ==========  =========  ========  =====  ================
+slice_place_01        placement   0         0           -9.6       not run   -      33,967
+top_place_01          placement   -2.4      -4,888      not read   3         -      361,200 (stand-in)
+slice_place_02        placement   0         0           -10.6      not run   -      29,501
+top_place_02          placement   0         0           +1.1       not run   -      330,192
+====================  ==========  ========  ==========  =========  ========  =====  ================
+
+No run has reached detailed routing, so no DRC count exists yet.
+
+Records
+-------
+
+* ``slice_place_01.rst``: first full slice, utilization short of 56%.
+* ``top_place_01.rst``: first top on a budget abstract, port buffer budget.
+* ``bench_01.rst``: first bench runs on the integrated RTL, ring clear and
+  AHB reset release.
+* ``slice_place_02.rst``: connection memories below the check-bit macros,
+  slice abstract.
+* ``top_place_02.rst``: first top on the real slice abstract.
+* ``floorplan_check.rst``: the floorplan and scan check, and its failure on a
+  bad input.

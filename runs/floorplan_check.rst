@@ -1,0 +1,25 @@
+Floorplan and scan check
+========================
+
+``make check-floorplan`` holds each placed level and the flow's settings to
+the floorplan and scan targets. On slice placement 02 and top placement 02 it
+passes every item (see those records).
+
+It was run once on a bad input to see it fail: the slice's floorplan DEF
+(before placement and stitching), with the routing limit given as M7. It
+failed the four items that the input breaks, and exited 1::
+
+    FAIL  check-floorplan/hxc_slice/utilization: 45.3% (cells 19 um2, macros 13343 um2, outline 262.7 x 112.3 um), target 56%
+    FAIL  check-floorplan/hxc_slice/routing-layers: signals up to M7, limit M6
+    FAIL  check-floorplan/hxc_slice/chains: 0 of 8 chains traced from scan_in to scan_out
+    FAIL  check-floorplan/hxc_slice/chain-length: flops per chain 0 to 0, limit 1000
+    check_floorplan: 4 failed, 0 open
+
+Its first version, on slice placement 01, also found only 5 of 8 chains,
+because a chain's last flop reached ``scan_out`` through a buffer that the
+tracer did not follow while the flop's output also fed logic. The tracer now
+follows buffers and inverters breadth first from every net.
+
+The check reads only placed instances, so on an unplaced netlist its cover
+and keep-out items pass for want of cells. It runs in CI only on placed
+databases.
