@@ -65,9 +65,9 @@ First review
      - ``ing_sof`` is timed to the macro edge of the page change,
        ``ing_frame`` gives the parity, the read command carries its page, and
        a word of the wrong parity is dropped and counted.
-     - Bench run ``test=pages`` (slot 0 and slot 255 cross-mapped, late and
-       early words); slice assertion that no TDM write and TDM read meet in
-       one sub-bank.
+     - Bench run ``test=page_edge`` (slot 0 and slot 255 cross-mapped, late
+       and early words); slice assertion that no TDM write and TDM read meet
+       in one sub-bank.
    * - 6
      - An AHB reset inside the handshake cleared the held address and data,
        so the core wrote zero to address zero; a new transfer could complete
@@ -185,8 +185,8 @@ Second review
      - serious
      - The start diagonal of slot s in frame f is (s + f) mod 8, so every slot
        sees all eight starts over eight frames.
-     - Bench run ``test=review`` (the calendar and traffic of the case); model
-       test of the same case.
+     - Bench run ``test=fairness`` (the calendar and traffic of the case);
+       model test of the same case.
    * - 19
      - A core reset of three cycles let the core see the old request high
        after reset, run the aborted write, and acknowledge it against the next
@@ -196,7 +196,7 @@ Second review
        request low through a synchronizer that core reset does not clear, the
        core starts no transfer while core-ready is low, and the AHB side drops
        the request whenever core-ready is low.
-     - Bench run ``test=review`` (a three-cycle core reset during a
+     - Bench run ``test=core_reset`` (a three-cycle core reset during a
        connection-memory write, then a second write).
    * - 20
      - A TDM slot whose source stopped kept its two-frame-old word in the
@@ -206,7 +206,9 @@ Second review
      - Each page has a written bit for each slot, cleared when the page
        becomes the write page. A read of an unwritten slot gives no valid
        word.
-     - Bench run ``test=review`` (a stopped source).
+     - Bench run ``test=page_edge`` (one framer a frame out of step, so its
+       words miss a frame and its slots must stay silent); every run's
+       scoreboard expects no word from an unwritten slot.
    * - 21
      - The plan did not say what disabling a ring stops, so a ring that held
        cells when disabled could stay non-empty for good, and every resize
@@ -214,4 +216,5 @@ Second review
      - moderate
      - Disabling a ring drops and counts new cells while the scheduler keeps
        granting reads until it is empty. RING_STATUS shows when it is.
-     - Bench runs ``test=rings`` and ``test=review``.
+     - Bench run ``test=rings`` (a disabled ring drains, RING_STATUS shows it
+       empty, and the resize is then accepted).

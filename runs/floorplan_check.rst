@@ -23,3 +23,19 @@ follows buffers and inverters breadth first from every net.
 The check reads only placed instances, so on an unplaced netlist its cover
 and keep-out items pass for want of cells. It runs in CI only on placed
 databases.
+
+Layout checks of the placement report
+-------------------------------------
+
+The placement report of each level ends with ``flow/common/check_layout.tcl``,
+which stops the flow on an illegal placement (macros included), a supply pin
+on no net, or a supply net in pieces. It passes on both placed levels. Run on
+the placed slice with one cell's VDD pin disconnected, it stopped::
+
+    check: placement legal
+    check: _17749_/VDD is on no supply net
+    Error: bad_layout.tcl, 6 1 supply pins are on no net
+
+Unconstrained endpoints and constraints that match nothing are left to the
+sign-off command's early run on each placed level, which CI runs after the
+flow.

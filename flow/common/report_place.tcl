@@ -47,3 +47,6 @@ puts [format "report: %d cells (%d registers, %d taps), %.0f um2, macros %.0f um
   $cells $registers $taps $cell_area $macro_area $core_area]
 puts [format "report: utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts "report: cells by threshold flavor: [join [lmap {flavor count} $flavors {format "%s %.1f%%" $flavor [expr {100.0 * $count / $cells}]}] {, }]"
+
+# Stop on an illegal macro or an unconnected supply
+source [file join [file dirname [info script]] check_layout.tcl]
