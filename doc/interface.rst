@@ -336,7 +336,8 @@ Egress e's credit count is zero after core reset, and ``egr_credit`` pulses
 are ignored until software writes CREDIT_INIT[e]. That write sets the count
 and its ceiling to the written value. Each cell granted to egress e spends one
 credit, and each pulse returns one, up to the ceiling. TDM words spend no
-credit. A pulse and a grant in the same cycle both apply. A count of 32 covers
+credit. ``egr_credit`` high in consecutive cycles returns one credit for each
+cycle. A pulse and a grant in the same cycle both apply. A count of 32 covers
 the round trip from grant to credit.
 
 Calendar swap and TDM enable
@@ -462,7 +463,9 @@ Offset         Name             Acc   Meaning
 0x400 + 4i     CM[i]            RW    Standby connection memory, entry i
 =============  ===============  ====  ==================================================
 
-Counters (WC) are 16 bits, saturate at 0xFFFF, and are cleared by any write.
+Register bits that the tables do not name read 0 and ignore writes. After core
+reset every register reads 0 but for RING_STATUS (empty). Counters (WC) are 16
+bits, saturate at 0xFFFF, and are cleared by any write.
 Reads do not clear them. A clear and an increment in the same cycle leave
 zero. Writes to RO registers are
 ignored and get OKAY.
@@ -508,7 +511,7 @@ frame
 Calendar read and software access  Never meet: software reaches only the standby memory.
 Swap request and connection-       The access waits until the swap is done.
 memory access
-Two swap requests in one frame     One swap.
+Two swap requests in one frame     One swap: a SWAP write while a swap is pending merges with it.
 Credit pulse and grant, same       Both apply; the ceiling holds after both.
 cycle
 Notice and grant on one ring,      Both apply.
@@ -529,8 +532,6 @@ Event and W1C clear of CONFLICT    The bit is set.
 or CAL_ERROR, same cycle
 CREDIT_INIT write and a pulse or   The written value holds.
 grant, same cycle
-SWAP write while a swap is         One swap, at the next frame that the spine can still reach.
-pending
 =================================  ==============================================================
 
 Resets
