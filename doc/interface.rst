@@ -464,7 +464,8 @@ Offset         Name             Acc   Meaning
 =============  ===============  ====  ==================================================
 
 Register bits that the tables do not name read 0 and ignore writes. After core
-reset every register reads 0 but for RING_STATUS (empty). Counters (WC) are 16
+reset every register reads 0, except RING_STATUS bit 31 (empty) and, once the
+clear has ended, SLICE_STATUS bit 0. Counters (WC) are 16
 bits, saturate at 0xFFFF, and are cleared by any write.
 Reads do not clear them. A clear and an increment in the same cycle leave
 zero. Writes to RO registers are
