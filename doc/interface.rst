@@ -377,6 +377,10 @@ transfers (``ahb_hsize``
 address not in the map, gets a two-cycle ERROR response at once (first data
 phase cycle: HREADYOUT low and HRESP high; second: both high).
 
+Outside AHB reset, ``ahb_hrdata`` changes only in a cycle with
+``ahb_hreadyout`` high, and holds its value in every cycle with
+``ahb_hreadyout`` low. An ERROR response leaves it unchanged.
+
 A transfer to a core register or memory is handed to ``clk_core`` by a
 four-phase request and acknowledge with two-flop synchronizers, one transfer at
 a time. ``ahb_hreadyout`` is low from the first data phase cycle until the

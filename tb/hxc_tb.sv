@@ -370,6 +370,7 @@ module hxc_tb;
   int address_cycles = 0;
   int reset_samples = 0;
   bit error_first = 1'b0;
+  logic [31:0] last_hrdata = '0;
   int next_id = 1;
   longint ahb_cycles = 0;
   int result_id [AHB_RESULTS];
@@ -532,10 +533,16 @@ module hxc_tb;
       fail("ahb_hreadyout high while rst_ahb_n is low");
     if (!rst_ahb_n) begin
       ahb_abort();
+      last_hrdata = ahb_hrdata;
       return;
     end
     ready = ahb_hreadyout;
     resp = ahb_hresp;
+
+    // Read data may change only in a cycle that ends a data phase
+    if (!ready && ahb_hrdata !== last_hrdata)
+      fail($sformatf("HRDATA changed from %08h to %08h while HREADYOUT is low", last_hrdata, ahb_hrdata));
+    last_hrdata = ahb_hrdata;
     if (tracing && (address_valid || data_valid || !ready || resp))
       $display("trace ahb [%0d] rst=%0d addr %0d:%08h data %0d:%08h hreadyout=%0d hresp=%0d hrdata=%08h", cycle,
                rst_ahb_n, address_valid, address_request.addr, data_valid, data_request.addr, ready, resp,
@@ -1640,9 +1647,56 @@ module hxc_tb;
     end
   endtask
 
+  // Core reset while every ring holds cells and each bank reads one of them
+  // in every cycle. Slot s of frame f grants the pairs of diagonal
+  // (s + f) mod 8, so a reset started at a given value of that sum always
+  // meets the reads of one diagonal; eight resets meet every ring's read.
+  task automatic reset_busy_rings(input int diagonal, input int length);
+    int frame;
+    int position;
+    longint taken_before [SLICES];
+    setup_rings(32);
+    set_cells(256);
+    core_cycles(250);
+    setup_credits(32);
+    core_cycles(100);
+
+    // Start the reset at the wanted diagonal
+    wait_frame(frame_of(cycle) + 1);
+    frame = frame_of(cycle);
+    position = 64 + ((diagonal - frame - 64) % SLICES + SLICES) % SLICES;
+    wait_position(position - 64);
+    for (int e = 0; e < SLICES; e++)
+      taken_before[e] = delivered_to(e);
+    wait_position(position);
+    for (int e = 0; e < SLICES; e++)
+      if (delivered_to(e) - taken_before[e] < 60)
+        fail($sformatf("bench: egress %0d took %0d cells in the 64 cycles before the reset, so its rings ran dry", e,
+                       delivered_to(e) - taken_before[e]));
+    note($sformatf("core reset of %0d cycles at slot %0d of frame %0d with every ring backlogged", length,
+                   position, frame));
+    assert_core_reset();
+    repeat (length) @(posedge clk_core);
+    release_core_reset();
+    wait_clear();
+    wait_core_ready();
+
+    // Read back every ring of every slice
+    for (int b = 0; b < SLICES; b++)
+      for (int e = 0; e < SLICES; e++) begin
+        ahb_check(addr_ring_status(b, e), 32'h8000_0000, 32'h8000_03FF,
+                  $sformatf("RING_STATUS %0d/%0d after a reset that cut its reads", b, e));
+        ahb_check(addr_occupancy(b, e), 32'h0, 32'h3FF,
+                  $sformatf("OCCUPANCY %0d/%0d after a reset that cut its reads", b, e));
+      end
+    for (int e = 0; e < SLICES; e++)
+      ahb_check(addr_credit(e), 32'h0, 32'h3F, $sformatf("CREDIT[%0d] after core reset", e));
+    wait_frame0();
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
-    watchdog_limit = 40000;
+    watchdog_limit = 100000;
     power_up();
     credit_delay = 100;
     setup_rings(32);
@@ -1693,6 +1747,26 @@ module hxc_tb;
     load_latin(32);
     swap_and_enable();
     wait_frame(frame_of(cycle) + 2);
+    set_cells(0);
+    drain_cells();
+    check_accounting();
+    check_rings_empty();
+
+    note("core resets that cut the cell reads of every diagonal");
+    frame_control(ADDR_CTRL, 32'h0);
+    wait_events();
+    for (int b = 0; b < SLICES; b++)
+      tdm_send_on[b] = 1'b0;
+    setup_credits(0);
+    credit_delay = 4;
+    for (int diagonal = 0; diagonal < SLICES; diagonal++)
+      reset_busy_rings(diagonal, 1 + 5 * diagonal);
+
+    note("traffic after the resets");
+    setup_rings(32);
+    setup_credits(32);
+    set_cells(64);
+    core_cycles(600);
     set_cells(0);
     drain_cells();
     check_accounting();
