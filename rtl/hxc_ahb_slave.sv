@@ -155,13 +155,14 @@ module hxc_ahb_slave #(
     end
   end
 
-  // Load read data from the local registers or the core
+  // Load read data from the local registers or the core. An ERROR leaves
+  // the old value, because HRDATA must hold while HREADYOUT is low.
   always_ff @(posedge clk_ahb) begin
     if (!ahb_rst_n) begin
       ahb_hrdata <= 32'd0;
     end else if (accept && local_access && !ahb_hwrite) begin
       ahb_hrdata <= ahb_haddr[2] ? AHB_ID : {31'd0, ready_sync};
-    end else if (finish) begin
+    end else if (finish && !response_error) begin
       ahb_hrdata <= response_rdata;
     end
   end
