@@ -27,6 +27,7 @@ Records
 * ``slice_place_02.rst``: connection memories below the check-bit macros,
   slice abstract.
 * ``top_place_02.rst``: first top on the real slice abstract.
+* ``mutants_01.rst``: the mutant draws and every survivor.
 * ``fill_model_vs_bench.rst``: cell fill predicted by the model and measured
   by the bench.
 * ``floorplan_check.rst``: the floorplan and scan check, and its failure on a
