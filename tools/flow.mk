@@ -5,6 +5,9 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 # Place and route, run by the stock flow in place of OpenROAD
 OPENROAD_EXE := /usr/local/bin/laypnr
 
+# Repair settings of the layout tool's own, sourced once the clock tree is built
+LATE_TOOL_SETTINGS := REPAIR_SETTINGS_TCL=$(TOOLS_DIR)/repair.tcl
+
 # Pictures and DEF reading for them, since the router draws none
 PICTURE_EXE := openroad
 
