@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PNR = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place report picture abstract all clean FORCE
+.PHONY: synth floorplan place report picture abstract cts grt route final all clean FORCE
 all: place
 
 # Write a stage's input sums, and touch the file only if one changed, so
@@ -107,6 +107,63 @@ place: floorplan $(RESULTS)/3_place.odb $(RESULTS)/3_place.def report picture
 $(RESULTS)/3_place.odb: $(BUILD)/place.inputs
 	$(ORFS) do-place
 
+# Clock tree and later stages repair at the slow and the fast corner, and
+# read the constraints again once the tree is built
+LATE_SETTINGS = CORNERS='slow fast' SLOW_LIB_FILES='$(KIT_LIB_FILES_slow)' FAST_LIB_FILES='$(KIT_LIB_FILES_fast)' \
+  LAYOUT_SDC=$(SDC) $(LATE_TOOL_SETTINGS)
+LATE_INPUTS = $(LEVEL_DIR)/config.mk $(COMMON_DIR)/stages.mk $(TOOLS_DIR)/flow.mk $(TOOLS_DIR)/repair.tcl $(BUILD)/kit.mk \
+  $(KIT_LIB_FILES_slow) $(KIT_LIB_FILES_fast)
+
+# Clock tree
+CTS_INPUTS = $(RESULTS)/3_place.odb $(SDC) $(LATE_INPUTS) $(CTS_SCRIPTS)
+$(eval $(call stage_inputs,cts,$(CTS_INPUTS),$(DONT_USE_CELLS) $(LATE_SETTINGS)))
+
+cts: $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def
+
+$(RESULTS)/4_cts.odb: $(BUILD)/cts.inputs
+	@echo "cts: log in $(LOGS)/4_1_cts.log"
+	$(ORFS) $(LATE_SETTINGS) do-cts
+
+# Global route, to be judged before the detailed route
+GRT_INPUTS = $(RESULTS)/4_cts.odb $(LATE_INPUTS) $(GRT_SCRIPTS)
+$(eval $(call stage_inputs,grt,$(GRT_INPUTS),$(DONT_USE_CELLS) $(LATE_SETTINGS)))
+
+grt: $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.def
+
+$(RESULTS)/5_1_grt.odb: $(BUILD)/grt.inputs
+	@echo "grt: log in $(LOGS)/5_1_grt.log"
+	$(ORFS) $(LATE_SETTINGS) do-5_1_grt
+
+# Detailed route with antenna repair
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(LATE_INPUTS)
+$(eval $(call stage_inputs,route,$(ROUTE_INPUTS),$(LATE_SETTINGS)))
+
+route: grt $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.def $(ROUTE_CHECKS)
+
+$(RESULTS)/5_2_route.odb: $(BUILD)/route.inputs
+	@echo "route: log in $(LOGS)/5_2_route.log"
+	$(ORFS) $(LATE_SETTINGS) do-5_2_route
+
+# Check that no wire entered the tracks kept for the level above
+$(REPORTS)/route_bands.txt: $(RESULTS)/5_2_route.odb $(COMMON_DIR)/check_bands.tcl
+	ODB=$< RESERVED_LAYER=$$($(ORFS) print-RESERVED_LAYER | sed -n 's/^RESERVED_LAYER: //p') \
+	  $(PNR) $(COMMON_DIR)/check_bands.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	@mv $@.log $@
+	@sed -n '/^bands:/p' $@
+
+# Fill cells, final database, netlist, parasitics and GDS
+FINAL_INPUTS = $(RESULTS)/5_2_route.odb $(LATE_INPUTS)
+$(eval $(call stage_inputs,final,$(FINAL_INPUTS),$(LATE_SETTINGS)))
+
+final: route $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(BUILD)/final.inputs
+	@echo "final: logs in $(LOGS)/5_3_fillcell.log, 6_report.log and 6_1_merge.log"
+	$(ORFS) $(LATE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	@ls $(RESULTS)/6_final.def $(RESULTS)/6_final.v $@
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef: $(RESULTS)/6_final.gds
+
 # DEF of each stage, for OpenROAD and for sign-off's early checks
 $(RESULTS)/%.def: $(RESULTS)/%.odb $(COMMON_DIR)/write_def.tcl
 	ODB=$< DEF=$@ $(PNR) $(COMMON_DIR)/write_def.tcl > $(LOGS)/$*_def.log 2>&1 || (tail -20 $(LOGS)/$*_def.log; exit 1)
@@ -129,10 +186,10 @@ $(BUILD)/$(LEVEL)_place.png: $(RESULTS)/3_place.def $(COMMON_DIR)/picture.tcl
 	  > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 	@echo "picture: $@"
 
-# Abstract of a hardened level, from the placed or routed database: the LEF
-# and a Liberty view of each corner, each view in a session of its own with
-# only its corner loaded
-ABSTRACT_SOURCE ?= 3_place
+# Abstract of a hardened level, from the routed database where it exists
+# and else from the placed one: the LEF and a Liberty view of each corner,
+# each view in a session of its own with only its corner loaded
+ABSTRACT_SOURCE ?= $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
 ABSTRACT_VIEWS = $(BUILD)/$(LEVEL).lef $(foreach view,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(word 1,$(subst :, ,$(view))).lib)
 ABSTRACT_INPUTS = $(RESULTS)/$(ABSTRACT_SOURCE).odb $(wildcard $(RESULTS)/$(ABSTRACT_SOURCE).spef) $(SDC) \
   $(COMMON_DIR)/abstract_lef.tcl $(COMMON_DIR)/abstract_view.tcl $(COMMON_DIR)/stages.mk $(BUILD)/kit.mk \

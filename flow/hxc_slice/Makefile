@@ -13,6 +13,8 @@ FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/floorplan.tcl $(HERE)/macros.tc
   $(HERE)/pdn.tcl $(COMMON)/count_cells.py $(COMMON)/pins.tcl $(COMMON)/bands.tcl $(COMMON)/scan_swap.tcl
 FLOORPLAN_SETTINGS = $(SLICE_UTILIZATION) $(SLICE_OUTLINE)
 PLACE_SCRIPTS = $(COMMON)/scan_stitch.tcl
+CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(COMMON)/cts_repair.tcl
+ROUTE_CHECKS  = $(REPORTS)/route_bands.txt
 
 FLOORPLAN_GENERATOR = mkdir -p $(REPORTS) && python3 $(HERE)/floorplan.py --netlist $(RESULTS)/1_2_yosys.v \
   --lef $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS) --utilization $(SLICE_UTILIZATION) \

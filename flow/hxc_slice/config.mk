@@ -48,10 +48,16 @@ export HXC_SCAN_FREE = 1
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 
-# Clock tree: the SRAMs' clock pins leave their net before the tree and join
-# the nearest leaf of their registers after it, so that no macro tree is
-# built. Timing repair waits until they have joined.
-export MACRO_CLOCK_PIN = clk
-export PRE_CTS_TCL     = $(FLOW_COMMON_DIR)/macro_clock_detach.tcl
-export POST_CTS_TCL    = $(FLOW_COMMON_DIR)/macro_clock_attach.tcl
+# Clock tree. The SRAM clock pins stay on the net, and the tree builder
+# gives each a leaf buffer of its own on the register tree, balanced with
+# the registers. Hung on the nearest register leaf after the tree instead,
+# a pin came 190 ps late, since the pins lie 85 um above the last row.
+# Timing repair waits for the tree, so that the port budgets count from it.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(FLOW_COMMON_DIR)/output_buffers.tcl
+export POST_CTS_TCL = $(FLOW_COMMON_DIR)/cts_repair.tcl
+export PORT_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_R
+
+# Repair hold 6 ps past zero, which flat timing across the levels takes
+# from the slice's own figure
+export HOLD_SLACK_MARGIN = 6

@@ -57,18 +57,22 @@ if {$x - $channel > [$core xMax]} {
 
 # Place the connection memories below the check-bit macros of sub-banks 2
 # and 3, at the east end of the row near the read engine and the calendar
-# pins, pins west into the same channels
+# pins, pins west into the same channels. Leave four M4 tracks between them
+# and the check-bit macro, whose lowest pin otherwise breaks M4 spacing to
+# the wires of the memory's top pins.
+set memory_gap [expr {4 * $step_y}]
 foreach entry $calendar sub_bank {2 3} {
   set inst [lindex $entry 1]
   set master [$inst getMaster]
   set check [dict get $check_macros $sub_bank]
   set x [[$check getBBox] xMin]
+  set y [expr {$row_bottom - $memory_gap}]
   $inst setOrient R0
-  $inst setLocation $x $row_bottom
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   puts [format "macros: %-36s %s at %.3f %.3f" [$inst getName] [$master getName] \
-    [expr {$x / double($dbu)}] [expr {$row_bottom / double($dbu)}]]
-  if {$row_bottom + [$master getHeight] > [[$check getBBox] yMin]} {
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {$y + [$master getHeight] > [[$check getBBox] yMin]} {
     error "macros: [$inst getName] overlaps [$check getName]"
   }
   if {[$master getWidth] > [[$check getMaster] getWidth]} {

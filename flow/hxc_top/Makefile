@@ -7,8 +7,9 @@ COMMON := $(abspath $(HERE)/../common)
 # Slice abstract from the slice flow, or any other given on the command line
 SLICE_LEF      ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice.lef)
 SLICE_LIB_SLOW ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_slow.lib)
-export SLICE_LEF SLICE_LIB_SLOW
-KIT_SETTINGS = $(SLICE_LEF) $(SLICE_LIB_SLOW)
+SLICE_LIB_FAST ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_fast.lib)
+export SLICE_LEF SLICE_LIB_SLOW SLICE_LIB_FAST
+KIT_SETTINGS = $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 
 # Check the slice abstract before any stage reads it
 ifeq ($(filter clean,$(MAKECMDGOALS)),)
@@ -20,6 +21,7 @@ endif
 FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/place_slices.tcl $(HERE)/pins.tcl $(HERE)/pdn.tcl \
   $(HERE)/bumps.tcl $(COMMON)/scan_swap.tcl $(SLICE_LEF) $(SLICE_LIB_SLOW)
 PLACE_SCRIPTS = $(HERE)/port_buffers.tcl $(HERE)/stitch.tcl $(HERE)/repair_place.tcl $(COMMON)/scan_stitch.tcl
+CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(COMMON)/cts_repair.tcl $(SLICE_LIB_FAST)
 
 FLOORPLAN_GENERATOR = python3 $(HERE)/floorplan.py --slice-lef $(SLICE_LEF) --tech-lef $(KIT_TECH_LEF) \
   --cell-lef $(KIT_SC_LEF) --out $(BUILD)/floorplan

@@ -8,9 +8,11 @@ export CORNER       = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export WORK_HOME   ?= $(abspath $(TOP_FLOW_DIR)/../../build/hxc_top)
 
-# Slices as hardened blocks
+# Slices as hardened blocks, with the timing view of the corner in use
 export ADDITIONAL_LEFS = $(SLICE_LEF)
-export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
+SLICE_LIB_WC = $(SLICE_LIB_SLOW)
+SLICE_LIB_BC = $(SLICE_LIB_FAST)
+export ADDITIONAL_LIBS = $(SLICE_LIB_$(CORNER))
 
 # Die and core from the slice outline, written by floorplan.py
 export TOP_FLOORPLAN_TCL = $(WORK_HOME)/floorplan/floorplan.tcl
@@ -59,3 +61,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
 export DONT_BUFFER_PORTS  = 1
 export PORT_INPUT_BUFFER  = BUFx4_ASAP7_75t_SL
 export PORT_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_SL
+
+# Clock tree. The tree builder balances each slice's clock pin against the
+# spine's registers by the insertion delay of the slice's timing view, and
+# timing repair waits for the tree, so that the port budgets count from it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(FLOW_COMMON_DIR)/output_buffers.tcl
+export POST_CTS_TCL = $(FLOW_COMMON_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 6
