@@ -65,7 +65,10 @@ set_output_delay {*}$core -max 400 $fabric_outputs
 set_output_delay {*}$core -min 0 $fabric_outputs
 
 # Scan ports
-set_input_delay {*}$core -max 350 $scan_inputs
+# The layout's variant gives the scan inputs only their hold checks at speed,
+# as for scan_en, since their setup belongs to the shift mode
+set scan_input_max [expr {$scan_free ? 0 : 350}]
+set_input_delay {*}$core -max $scan_input_max $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 350 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs

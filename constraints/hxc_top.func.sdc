@@ -61,10 +61,15 @@ set_input_delay {*}$ahb -min 0 $ahb_inputs
 set_output_delay {*}$ahb -max 1100 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
-# Scan ports, against both clocks because the spine has chains of each
-set_input_delay {*}$core -max 350 $scan_inputs
+# Scan ports, against both clocks because the spine has chains of each. The
+# scan inputs get 200 ps outside: 64 of them cross the spine to the slices,
+# which keep their own 350 ps input budget. The layout's variant gives them
+# only their hold checks at speed, as for scan_en, since their setup belongs
+# to the shift mode.
+set scan_input_max [expr {$scan_free ? 0 : 200}]
+set_input_delay {*}$core -max $scan_input_max $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_input_delay {*}$ahb -max 350 -add_delay $scan_inputs
+set_input_delay {*}$ahb -max $scan_input_max -add_delay $scan_inputs
 set_input_delay {*}$ahb -min 0 -add_delay $scan_inputs
 set_output_delay {*}$core -max 350 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
