@@ -7,11 +7,11 @@ CHECKS  := build/checks
 
 include tools/sim.mk
 
-.PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan clean
+.PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan check-route clean
 
 # Everything that a landing must pass, in the order of their cost
-test: model-test reset-x bench flow early check-floorplan mutants
-	@echo "make test: all checks passed"
+test: model-test reset-x bench flow early check-floorplan check-route mutants
+	@echo "checks: 8 passed, 0 failed"
 
 # Reference model
 model-test:
@@ -35,9 +35,10 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/hxc_top.toml --only mutants --out $(CHECKS)/hxc_top.mutants
 
-# Layout of each level at full size, as far as the flow goes
+# Layout of each level at full size, as far as the flow goes: the slice to
+# GDS, the top through placement
 slice:
-	$(MAKE) -C flow/hxc_slice place abstract
+	$(MAKE) -C flow/hxc_slice place final abstract
 
 top: slice
 	$(MAKE) -C flow/hxc_top place
@@ -65,6 +66,10 @@ check-floorplan: flow
 	  --lef $(CELL_LEFS) build/hxc_slice/hxc_slice.lef \
 	  --utilization 0 --tolerance 100 --max-layer $$($(MAKE) -s -C flow/hxc_top print-MAX_ROUTING_LAYER) \
 	  --chains 16
+
+# Router markers and final slack of each routed level
+check-route: slice
+	$(PYTHON) flow/common/check_route.py --level hxc_slice --reports build/hxc_slice/reports
 
 clean:
 	rm -rf build/hxc_slice build/hxc_top $(CHECKS)

@@ -13,9 +13,14 @@ slice_place_01        placement   0         0           -9.6       not run   -  
 top_place_01          placement   -2.4      -4,888      not read   3         -      361,200 (stand-in)
 slice_place_02        placement   0         0           -10.6      not run   -      29,501
 top_place_02          placement   0         0           +1.1       not run   -      330,192
+slice_route_01        final       +37.3     0           +7.4       377 (1)   0 (2)  29,128
+top_cts_01            cts         -245.9    -23,900     -44.1      fails     -      324,563
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
-No run has reached detailed routing, so no DRC count exists yet.
+(1) Tracks over the router's derated capacity, none over the physical
+tracks. (2) Two markers before the connection memories moved four M4 tracks
+down, none after.
+
 
 Records
 -------
@@ -28,6 +33,8 @@ Records
   slice abstract.
 * ``top_place_02.rst``: first top on the real slice abstract.
 * ``mutants_01.rst``: the mutant draws and every survivor.
+* ``slice_route_01.rst``: first slice to GDS, and its sign-off timing.
+* ``top_cts_01.rst``: the top's clock tree, and why it does not route yet.
 * ``fill_model_vs_bench.rst``: cell fill predicted by the model and measured
   by the bench.
 * ``floorplan_check.rst``: the floorplan and scan check, and its failure on a

@@ -39,3 +39,17 @@ the placed slice with one cell's VDD pin disconnected, it stopped::
 Unconstrained endpoints and constraints that match nothing are left to the
 sign-off command's early run on each placed level, which CI runs after the
 flow.
+
+Route check
+-----------
+
+``make check-route`` fails a routed level on any router marker or a negative
+final setup slack that ``signoff/pending`` does not list under its own keys
+(``check-route/LEVEL/routing``, ``check-route/LEVEL/slack``). It passes on the
+routed slice (0 markers, WNS 0, worst setup slack +23 ps at the slow corner in
+the flow's final report). Given the two markers of the first routed slice and
+a final report with a WNS of -3.5 ps, it failed both items and exited 1::
+
+    FAIL  check-route/hxc_slice/routing: 2 router markers in 5_route_drc.rpt
+    FAIL  check-route/hxc_slice/slack: WNS -3.50 ps, worst setup slack -3.50 ps at the slow corner
+    check_route: 2 failed

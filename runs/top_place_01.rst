@@ -23,14 +23,14 @@ slice may use its whole 350 ps output budget, and the fastest port buffer
 
 Changes that came from reading the paths and the picture, before this run:
 
-===============================================  ==============  ===========
-Cause                                            Before          After
-===============================================  ==============  ===========
-Port buffers legalized over the slices           -520 ps WNS     -29 ps
+===============================================  ==================================================
+Cause                                            Change
+===============================================  ==================================================
+Port buffers legalized over the slices           held in the edge strips: WNS -520 ps to -29 ps
 Stations drifting to the die centre              held in spine bands under their column
-Crossbar spilling into the column channel        449 overflow    50
+Crossbar spilling into the column channel        soft blockage: overflow 449 to 50
 Repeaters zig-zagging on fabric nets             left unbuffered, stations drive the slices
-===============================================  ==============  ===========
+===============================================  ==================================================
 
 Crossbar faces at global route (tracks free of supply straps):
 
