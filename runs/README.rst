@@ -15,6 +15,7 @@ slice_place_02        placement   0         0           -10.6      not run   -  
 top_place_02          placement   0         0           +1.1       not run   -      330,192
 slice_route_01        final       +37.3     0           +7.4       377 (1)   0 (2)  29,128
 top_cts_01            cts         -245.9    -23,900     -44.1      fails     -      324,563
+top_place_03          placement   0         0           not read   not run   -      324,563
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
 (1) Tracks over the router's derated capacity, none over the physical
@@ -35,6 +36,7 @@ Records
 * ``mutants_01.rst``: the mutant draws and every survivor.
 * ``slice_route_01.rst``: first slice to GDS, and its sign-off timing.
 * ``top_cts_01.rst``: the top's clock tree, and why it does not route yet.
+* ``top_place_03.rst``: the top on the routed slice's views, scan input budget.
 * ``fill_model_vs_bench.rst``: cell fill predicted by the model and measured
   by the bench.
 * ``floorplan_check.rst``: the floorplan and scan check, and its failure on a
