@@ -190,7 +190,8 @@ edge, and the channel gives about 220 vertical M3 tracks and 165 M5 tracks, so
 the pins fan out on both. The check-bit macros are half as tall as the data
 macros, and the two connection memories sit directly below the check-bit
 macros of sub-banks 2 and 3, at the east end of the row next to the read
-engine. The logic fills the band below the macro row, with the ingress and
+engine, four M4 tracks lower so that the routes of their top pins keep their
+spacing to the check-bit macro's lowest pin. The logic fills the band below the macro row, with the ingress and
 egress near the west edge and the read engine near the fabric edge.
 
 The height follows from the count. With 16,855 synthesized cells the placed
@@ -285,6 +286,8 @@ Slice line ports                     0.360 ns in and out (330 ps outside, 30 ps 
                                      the top's port buffer, which takes 23 ps at the
                                      slow corner; the plan's first figure was 0.350)
 Slice fabric ports                   0.400 ns in and out, registered at the edge
+Top scan inputs                      0.200 ns outside, so that the 64 that cross the
+                                     spine leave the slices their own 0.350 ns
 Station to slice                     one cycle, about 200 um of M7
 Clock skew, station to slice port    20 ps at most
 register
