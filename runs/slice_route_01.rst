@@ -52,3 +52,9 @@ stage (+57.2 ps, up from +2.7 ps at placement).
 
 Not run on the slice yet: DRC, LVS, IR, power, equivalence and the other
 sign-off checks.
+
+The flow's final report after the four-track gap gave a worst setup slack of
++29.6 ps in the working tree and +25.1 ps in a clean clone of the same
+commit, both with 8 threads and 0 router markers. The cause of the 4.5 ps
+difference was not found; figures of the flow are taken as good to about
+5 ps until it is.
