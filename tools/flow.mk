@@ -6,7 +6,11 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 OPENROAD_EXE := /usr/local/bin/laypnr
 
 # Repair settings of the layout tool's own, sourced once the clock tree is built
-LATE_TOOL_SETTINGS := REPAIR_SETTINGS_TCL=$(TOOLS_DIR)/repair.tcl
+LATE_TOOL_SETTINGS = REPAIR_SETTINGS_TCL=$(TOOLS_DIR)/repair.tcl $(CLOCK_TREE_ARGS)
+
+# Clock tree bound on all skew, where a level sets CTS_MAX_SKEW (ps). The
+# tree builder otherwise spends skew on timing, across the slice ports too.
+CLOCK_TREE_ARGS = $(if $(CTS_MAX_SKEW),CTS_ARGS='-repair_clock_nets -max_skew $(CTS_MAX_SKEW)')
 
 # Pictures and DEF reading for them, since the router draws none
 PICTURE_EXE := openroad
