@@ -73,6 +73,13 @@ set_input_delay {*}$ahb -max $scan_input_max -add_delay $scan_inputs
 set_input_delay {*}$ahb -min 0 -add_delay $scan_inputs
 set_output_delay {*}$core -max 350 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
+
+# Cut each scan input's delay from the registers of the other clock. Every
+# chain stays within one clock, so a scan input reaches the other clock's
+# registers through no path.
+set_false_path -from [get_clocks clk_core] -through $scan_inputs -to [get_clocks clk_ahb]
+set_false_path -from [get_clocks clk_ahb] -through $scan_inputs -to [get_clocks clk_core]
+
 if {$scan_free} {
     # Give the layout only their hold checks at speed. Their setup belongs
     # to the shift mode (10 ns), and a 740 ps budget would have repair chase

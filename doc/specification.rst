@@ -243,10 +243,16 @@ outer
 ==========  ====================  =========================================
 
 With 262.7 x 112.3 um slices, channels of just under 12 um, a 120 um spine
-and a 5 um strip for port buffers along each die edge, the die is 547.4 um
-wide and 603.2 um tall, about 0.33 mm2 (top placement 02). The plan's first
+and a 15 um strip for port buffers along each die edge, the die is 567.4 um
+wide and 623.2 um tall, about 0.354 mm2 (top placement 04). The plan's first
 estimate, from 260 x 128 um slices, was 542 x 666 um. The line ports of each
 slice lie on the die edge beside it.
+
+The plan gave the edge strips 5 um. Each slice's 520 line pins lie within
+26 um of the die edge, and their nets, the die's pins and the port buffers
+all meet in the strip beside it. In 5 um the global router found 509 tracks
+for the 912 nets that must leave the strip beside slice 5 (GRT-0116), so the
+strips are 15 um (top clock tree 01).
 
 The outer slices' fabric buses cross the inner slices on M7, which the slices
 never use, so the partition has no feedthroughs. Stations and repeaters sit

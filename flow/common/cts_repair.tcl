@@ -5,6 +5,9 @@
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1

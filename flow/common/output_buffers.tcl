@@ -1,5 +1,11 @@
 # Buffers at output ports that meet logic
 
+# Estimate clock wires on the layer that the tree takes, where the level
+# names one. The platform's default is about three times M5's resistance.
+if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+
 # Put a buffer before each output port whose net also feeds logic, or whose
 # driver is no buffer. The scan chains are stitched after the ports were
 # buffered, so each chain's last flop drives its scan output directly.

@@ -330,8 +330,10 @@ while {[llength $sinks] > 1} {
   set next {}
   set index 0
   foreach group [::scan_groups $sinks $fanout] {
+    # Give buffer and net names of their own, since a netlist can't hold a
+    # cell and a wire of one name
     set name "scan_enable_${level}_${index}"
-    set inst [odb::dbInst_create $block $buffer $name]
+    set inst [odb::dbInst_create $block $buffer "${name}_buffer"]
     set net [odb::dbNet_create $block $name]
     [$inst getFirstOutput] connect $net
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]

@@ -62,9 +62,9 @@ $(BUILD)/kit.mk: $(BUILD)/kit.inputs
 include $(BUILD)/kit.mk
 
 # Synthesis, which reads every Liberty and LEF of the kit, a block's views too
-SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)/flow.mk $(LEVEL_DIR)/config.mk \
+SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(LEVEL_DIR)/config.mk \
   $(BUILD)/kit.mk $(KIT_LIB_FILES) $(KIT_TECH_LEF) $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS)
-$(eval $(call stage_inputs,synth,$(SYNTH_INPUTS),$(TOP) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)))
+$(eval $(call stage_inputs,synth,$(SYNTH_INPUTS),$(TOP) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_CMD) $(SYNTH_THREADS) $(SYNTH_SDC_DIR)))
 
 synth: $(RESULTS)/1_synth.odb
 
@@ -94,7 +94,7 @@ floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def
 
 $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.inputs $(RESULTS)/1_synth.odb
+$(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.inputs | $(RESULTS)/1_synth.odb
 	$(FLOORPLAN_GENERATOR)
 	$(ORFS) do-floorplan
 
@@ -110,8 +110,8 @@ $(RESULTS)/3_place.odb: $(BUILD)/place.inputs
 # Clock tree and later stages repair at the slow and the fast corner, and
 # read the constraints again once the tree is built
 LATE_SETTINGS = CORNERS='slow fast' SLOW_LIB_FILES='$(KIT_LIB_FILES_slow)' FAST_LIB_FILES='$(KIT_LIB_FILES_fast)' \
-  LAYOUT_SDC=$(SDC) $(LATE_TOOL_SETTINGS)
-LATE_INPUTS = $(LEVEL_DIR)/config.mk $(COMMON_DIR)/stages.mk $(TOOLS_DIR)/flow.mk $(TOOLS_DIR)/repair.tcl $(BUILD)/kit.mk \
+  LAYOUT_SDC=$(SDC) OPENROAD_EXE=$(OPENROAD_EXE) $(LATE_TOOL_SETTINGS)
+LATE_INPUTS = $(LEVEL_DIR)/config.mk $(COMMON_DIR)/stages.mk $(TOOLS_DIR)/repair.tcl $(BUILD)/kit.mk \
   $(KIT_LIB_FILES_slow) $(KIT_LIB_FILES_fast)
 
 # Clock tree

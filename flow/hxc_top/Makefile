@@ -23,6 +23,10 @@ FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/place_slices.tcl $(HERE)/pins.t
 PLACE_SCRIPTS = $(HERE)/port_buffers.tcl $(HERE)/stitch.tcl $(HERE)/repair_place.tcl $(COMMON)/scan_stitch.tcl
 CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(COMMON)/cts_repair.tcl $(SLICE_LIB_FAST)
 
+# Station to slice port register skew is budgeted at 20 ps, so the tree is
+# built to 15 and routing keeps the rest
+CTS_MAX_SKEW = 15
+
 FLOORPLAN_GENERATOR = python3 $(HERE)/floorplan.py --slice-lef $(SLICE_LEF) --tech-lef $(KIT_TECH_LEF) \
   --cell-lef $(KIT_SC_LEF) --out $(BUILD)/floorplan
 

@@ -69,3 +69,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(FLOW_COMMON_DIR)/output_buffers.tcl
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 6
+export CLOCK_WIRE_LAYER  = M5

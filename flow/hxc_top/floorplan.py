@@ -13,7 +13,9 @@ CHANNEL_UM = 12.0
 # Slice placement moves each slice by up to one M4 or M5 pitch so that its
 # pins fall on the top's tracks, so the channels are planned that much short
 PIN_SNAP_UM = 0.048
-EDGE_STRIP_UM = 5.0
+# Edge strips hold the port buffers, and each slice's 520 line pins leave
+# through them, which 5 um of tracks can't carry
+EDGE_STRIP_UM = 15.0
 SPINE_UM = 120.0
 BUMP_PITCH_UM = 50.0
 BUMP_PAD_UM = 16.0
