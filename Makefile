@@ -6,12 +6,15 @@ LEVELS  := hxc_slice hxc_top
 CHECKS  := build/checks
 
 include tools/sim.mk
+include tools/scan.mk
+include tools/equiv.mk
 
-.PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan check-route clean
+.PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan check-route clean \
+  scan-shift-slice scan-shift-top scan-shift
 
 # Everything that a landing must pass, in the order of their cost
-test: model-test reset-x bench flow early check-floorplan check-route mutants
-	@echo "checks: 8 passed, 0 failed"
+test: model-test reset-x bench flow early check-floorplan check-route equiv scan-shift mutants
+	@echo "checks: 10 passed, 0 failed"
 
 # Reference model
 model-test:
@@ -35,15 +38,19 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/hxc_top.toml --only mutants --out $(CHECKS)/hxc_top.mutants
 
-# Layout of each level at full size, as far as the flow goes: the slice to
-# GDS, the top through placement
+# Layout of each level at full size: the slice to GDS and its views, the
+# top through detailed routing
 slice:
 	$(MAKE) -C flow/hxc_slice place final abstract
 
 top: slice
-	$(MAKE) -C flow/hxc_top place
+	$(MAKE) -C flow/hxc_top place route
 
 flow: top
+
+# Equivalence of each level's last netlist with the RTL
+equiv-slice: slice
+equiv-top: top
 
 # Constraints and taps of each placed level
 early: flow
@@ -68,8 +75,31 @@ check-floorplan: flow
 	  --chains 16
 
 # Router markers and final slack of each routed level
-check-route: slice
+check-route: flow
 	$(PYTHON) flow/common/check_route.py --level hxc_slice --reports build/hxc_slice/reports
+	$(PYTHON) flow/common/check_route.py --level hxc_top --reports build/hxc_top/reports
+
+# Scan shift simulation through every chain of each level. The top runs on
+# its final netlist, or on a netlist written from its placement until then.
+SCAN_DIR = build/scan
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
+SCAN_MODELS = --models $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_VERILOG)/stdcell/empty.v \
+  --macro-models tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
+SCAN_SLICE_NETLIST = build/hxc_slice/results/6_final.v
+SCAN_TOP_SOURCE = $(if $(wildcard build/hxc_top/results/6_final.v),--netlist build/hxc_top/results/6_final.v,\
+  --database build/hxc_top/results/5_2_route.odb --netlist-writer "$(SCAN_NETLIST_WRITER)")
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: slice
+	$(PYTHON) tests/scan/scan_shift.py --level hxc_slice --netlist $(SCAN_SLICE_NETLIST) \
+	  --sdc constraints/hxc_slice.shift.sdc --hold rst_core_n=1 --chains 8 \
+	  $(SCAN_MODELS) --simulator "$(SCAN_SIM)" --out $(SCAN_DIR)/hxc_slice
+
+scan-shift-top: top
+	$(PYTHON) tests/scan/scan_shift.py --level hxc_top $(SCAN_TOP_SOURCE) --netlist $(SCAN_SLICE_NETLIST) \
+	  --sdc constraints/hxc_top.shift.sdc --chains 16 --partition-chains 8 \
+	  $(SCAN_MODELS) --simulator "$(SCAN_SIM)" --out $(SCAN_DIR)/hxc_top
 
 clean:
-	rm -rf build/hxc_slice build/hxc_top $(CHECKS)
+	rm -rf build/hxc_slice build/hxc_top build/equiv build/scan $(CHECKS)

@@ -41,3 +41,9 @@ Records
   by the bench.
 * ``floorplan_check.rst``: the floorplan and scan check, and its failure on a
   bad input.
+* ``scan_shift_01.rst``: shift simulation through every chain of the routed
+  slice and the placed top.
+* ``equiv_01.rst``: routed slice and placed top proved equal to the RTL, and
+  the mutation check.
+* ``bus_lengths_01.rst``: station-to-slice wire lengths of every bus on the
+  placed top, and the crossbar faces.

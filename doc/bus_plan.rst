@@ -1,0 +1,384 @@
+Bus plan
+========
+
+Each of the eight slices meets the spine through 698 fabric wires on the
+south edge of its outline (unmirrored), 5,584 in all. They form ten buses.
+Every bus passes one station register between the slice's edge register and
+the spine's own logic, and the reset passes two. The stations of the
+command, read data and egress data buses belong to the TDM read pipeline of
+the specification, so every bank-egress pair passes the same registers,
+whichever row its slices sit in. The outer-row slices have longer wires, not
+more registers.
+
+The lengths on this page come from ``flow/hxc_top/bus_lengths.py``, which you
+can run on any placed or routed top DEF (see Measuring the buses).
+
+Where the buses run
+-------------------
+
+The top's floorplan script derives every size below from the slice abstract
+(262.71 x 112.32 um). The figures are those of the placed top that the
+lengths were taken from.
+
+================================  ==================  =====================================
+Region                            Size (um)           Holds
+================================  ==================  =====================================
+Spine                             567.38 x 119.88     arbiter, scheduler, crossbar, AHB,
+                                                      configuration, frame timer, stations
+Station band, one per column and  262.71 x 12.0       the stations of the slices in that
+side of the spine                                     column and on that side
+Row channel, between an inner     567.38 x 11.88      the outer slices' inverters, three
+and an outer slice                                    of the reset's column stations
+Column channel                    11.93 wide          routes only (soft keep-out)
+Edge strip, west and east         15.0 wide           line port buffers
+Die                               567.38 x 623.16
+================================  ==================  =====================================
+
+A station band lies inside the spine along its edge, under the column that it
+serves. The slices' stations are fenced into it, so an inner slice's hop
+stays within the band and the slice's edge, while an outer slice's hop also
+crosses the inner slice and a row channel, 124.2 to 136.2 um in height
+before any run along the band.
+
+The fabric pins sit on the south edge in this order from the line edge:
+
+================================================  ===================
+Pins                                              Distance from the
+                                                  line edge (um)
+================================================  ===================
+``fab_egr_*``                                     3.1 to 55.3
+``fab_arr_*``, ``fab_clear_*``, ``fab_credit``    55.7 to 61.0
+``fab_frame``, ``fab_swap``, ``fab_tdm_en``       61.6 to 62.9
+``fab_rd_data``                                   63.5 to 198.8
+``fab_cmd_*``, ``rst_core_n``                     123.0 to 138.3
+``fab_rd_valid``, ``fab_cal_entry``               199.3 to 204.0
+``fab_cfg_*``                                     204.2 to 225.5
+``scan_in``, ``scan_out``                         231.3 to 246.1
+================================================  ===================
+
+The spine's own logic lies near the die's centre line (the crossbar between
+210 and 355 um from the west die edge, the arbiter and the scheduler between
+210 and 340 um), so a station sits between a pin near the line edge and a
+register near the centre. The egress pins are at the line edge so that the
+ECC stage closes (see the specification, Floorplan).
+
+Layers
+~~~~~~
+
+=====  ==========  ==================================================================
+Layer  Direction   Use by the top's buses
+=====  ==========  ==================================================================
+M2     horizontal  runs along the spine, bands and channels
+M3     vertical    short jogs in the spine and channels
+M4     horizontal  runs along the spine, bands and channels
+M5     vertical    the slice's fabric pins, and jogs outside the slices
+M6     horizontal  runs along the spine, and over a slice on the third of its tracks
+                   that the slice leaves free (1.92 um open in every 5.76 um)
+M7     vertical    every crossing of an inner slice by an outer slice's bus
+M8-M9  -           supply only
+=====  ==========  ==================================================================
+
+Top signals route on M2 to M7 (M1 holds only cell pins). The slice blocks M1
+to M5 over its whole outline and two thirds of M6, and never uses M7. Over
+one inner slice M7 has 4,104 tracks, of which the 48 supply straps cover
+about 460, which leaves about 3,650 for the outer slice's 698 fabric wires
+and its 19 other south-edge pins.
+
+The buses
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 25 18 18 18
+
+   * - Bus
+     - Bits per slice
+     - Slice ports
+     - Source
+     - Station
+     - Sink
+   * - Command
+     - 11
+     - ``fab_cmd_valid``, ``fab_cmd_cell``, ``fab_cmd_page``,
+       ``fab_cmd_addr``
+     - arbiter grant register, spine centre (T)
+     - command station (T + 1)
+     - slice command register (T + 2)
+   * - Read data
+     - 289
+     - ``fab_rd_data``, ``fab_rd_valid``
+     - slice read-data register (T + 4)
+     - data station (T + 5)
+     - crossbar input register, spine centre (T + 6)
+   * - Egress data
+     - 290
+     - ``fab_egr_data``, ``fab_egr_valid``, ``fab_egr_sof``
+     - crossbar output register, spine centre (T + 7)
+     - egress station (T + 8)
+     - slice egress input register (T + 9)
+   * - Calendar entries
+     - 17
+     - ``fab_cal_entry``
+     - slice calendar register (T - 7)
+     - calendar station (T - 6)
+     - arbiter input register, spine centre (T - 5)
+   * - Arrival notices
+     - 8
+     - ``fab_arr_valid``, ``fab_arr_ring``, ``fab_clear_valid``,
+       ``fab_clear_ring``
+     - slice, on the macro edge of the write (W)
+     - notice station (W + 1)
+     - occupancy counters, spine centre (W + 2)
+   * - Credits
+     - 1
+     - ``fab_credit``
+     - slice credit register (C)
+     - credit station (C + 1)
+     - credit counter, spine centre (C + 2)
+   * - Configuration request
+     - 44
+     - ``fab_cfg_req``, ``fab_cfg_write``, ``fab_cfg_addr``,
+       ``fab_cfg_wdata``
+     - configuration router, spine
+     - request station
+     - slice registers
+   * - Configuration response
+     - 34
+     - ``fab_cfg_ack``, ``fab_cfg_err``, ``fab_cfg_rdata``
+     - slice registers
+     - response station
+     - configuration router, spine
+   * - Frame marker and swap
+     - 3
+     - ``fab_frame``, ``fab_swap``, ``fab_tdm_en``
+     - frame timer, spine centre (T0 - 12)
+     - marker station (T0 - 11)
+     - slice, sampled at T0 - 10
+   * - Reset
+     - 1
+     - ``rst_core_n``
+     - reset synchronizer and hold counter, west end of the spine
+     - centre station, then column station
+     - slice reset register
+
+T is the edge on which the arbiter issues a slot, and T0 that of slot 0 (see
+the interface document, Data flow and timing). W and C are the edges on which
+the slice loads a notice or a credit. The configuration buses carry one
+transfer at a time, so their timing is free of the pipeline.
+
+The stations are in ``rtl/hxc_slice_stations.sv``, one instance for each
+slice (``g_slice[k].u_stations``). The data, egress and configuration
+stations are clock gated on their valid bit. The reset's column stations are
+``column_rst_n[k]`` in ``u_control/u_reset_ctrl``. The spine's own logic takes
+its reset from a chain of the same depth, so it leaves reset on the same edge
+as the slices.
+
+Routes
+~~~~~~
+
+Every bus of a slice takes the same route. From its station it runs along the
+station band under the slice's column on M2, M4 and M6, and reaches the
+slice's fabric pins on M5.
+
+* Inner row (slices 2 to 5): the pins face the band across the 1 um halo, so
+  the hop stays in the spine.
+* Outer row (slices 0, 1, 6 and 7): the hop crosses the inner slice on M7 and
+  the row channel, and reaches the outer slice's fabric edge from below
+  (upper half) or above (lower half). Any run along the row is made in the
+  band or the row channel, or over the slice on the free M6 tracks.
+
+The spine segment runs from the station to the spine's own register on the
+horizontal layers of the spine. The arbiter, scheduler, crossbar and frame
+timer are near the centre line. The configuration router is in the west half
+of the spine, and the reset comes from the synchronizer at the west end
+through a centre station placed about 150 um from the west die edge.
+
+Stations and where they are
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bus has exactly one station for each slice, in the band under that
+slice's column, so the command, egress and marker stations are under the
+target column and the data, calendar, notice, credit and response stations
+under the source column. The reset has a centre station and one column
+station for each slice. The column stations are not fenced into the bands.
+As placed, those of slices 0, 6 and 7 are in the row channels and the others
+in the spine.
+
+Inside a band the placer is free to move a station along the column. It puts
+the data, command, calendar, configuration and notice stations towards the
+spine's centre, near their spine registers. It puts the egress stations of
+the outer row near their pins at the line edge, and those of the inner row
+about halfway to the crossbar. For read data and commands of the outer row,
+the hop to the slice therefore carries most of the distance.
+
+Repeaters
+~~~~~~~~~
+
+No repeater is planned on any station-to-slice hop. The floorplan marks every
+fabric net, and the net beyond a lone buffer or inverter, as not to be
+touched, so that timing repair adds none over a slice. What the placed top
+holds between the station register and the slice pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Bus
+     - Cells, all slices
+     - What they are
+   * - Command, egress data, configuration request, frame marker
+     - 88, 2,320, 352, 24
+     - one inverter a bit, because the station's scan flop has only an
+       inverted output. It drives the rest of the hop, and two thirds of the
+       egress inverters are ``INVx13`` or ``CKINVDCx20``. It is placed along
+       the hop, in the row channel for most outer-row bits and in the band
+       for the inner row.
+   * - Reset
+     - 14
+     - the column station's inverter and the buffers that repair put on it
+   * - Read data, calendar, notices, credits, configuration response
+     - 8, 137, 95, 10, 8
+     - the station's synchronous reset gate on each resettable bit (the data
+       bits have none), and 34 buffers that repair put between a gate and
+       its station register. The slice's edge register drives the whole
+       hop.
+
+None of these cells is over a slice. The bus lengths script fails if one is.
+
+Feedthroughs
+~~~~~~~~~~~~
+
+No bus passes through a partition, and none is planned to. The outer slices'
+buses cross the inner slice on M7, over the outline, and the partition has no
+pin on its north or east edge. This was checked three ways:
+
+* The slice's timing view has no combinational arc. Every arc is a setup,
+  hold or clock-to-output arc of ``clk_core``, or a check on the clock
+  itself, so no input reaches an output without a register.
+* In the routed slice, no net joins two ports (``bus_lengths.py
+  --slice-def``).
+* In the placed top, every fabric pin of slice k reaches a station of slice k
+  through buffers, inverters or a reset gate alone, and no bus net reaches a
+  second slice.
+
+Wire lengths
+------------
+
+Each figure is the wire from the station register to the slice pin, added
+over the nets of the hop (through its inverter or gate and the buffers after
+it), as a Steiner estimate on the placed top. The branch to the next scan flop
+is left out. Inner is slices 2 to 5 and outer slices 0, 1, 6 and 7. The
+specification budgets a station-to-slice hop at about 200 um of M7, and the
+last column counts the bits over it. The figures are from bus lengths 01
+(runs/), on the placed top with 15 um edge strips.
+
+===============  ====  ==========  =========  ==========  =========  ========
+Bus              Bits  Inner mean  Inner max  Outer mean  Outer max  Over 200
+                       (um)        (um)       (um)        (um)       um
+===============  ====  ==========  =========  ==========  =========  ========
+command          11    69.6        129.3      255.6       274.4      44
+read_data        289   36.1        119.1      191.1       286.8      587
+egress_data      290   150.0       219.5      167.5       377.7      116
+calendar         17    37.9        50.6       188.8       223.9      18
+notices          8     168.1       216.1      262.9       319.6      35
+credits          1     170.9       191.7      258.7       279.7      4
+config_request   44    34.4        59.5       161.0       182.9      0
+config_response  34    25.3        58.7       167.7       194.6      0
+frame            3     24.6        27.2       177.0       240.0      1
+reset            1     32.8        51.7       83.5        182.9      0
+===============  ====  ==========  =========  ==========  =========  ========
+
+805 of the 5,584 bits are longer than 200 um. All the command bits of the
+outer row are, and about half of the outer row's read data, because their
+stations sit near the spine's centre while their pins lie 63 to 199 um from
+the line edge. The outer row's egress stations sit near their pins, so its
+long egress hops are the few stations that the placer left near the centre.
+Notices and credits are long in both rows, because their pins are at the
+line edge and their stations near the scheduler. Placement timing at the slow
+corner has no failing path on these hops (WNS 0, worst path +5.2 ps in the
+scheduler), with placement parasitics and ideal clocks. Whether the stations
+must be held nearer their pins is decided on the routed top, with extracted
+parasitics.
+
+Routed lengths and the layers each bus uses come from the same script on the
+routed top (``6_final.def``), which does not exist yet. Until then the layers
+above are the plan.
+
+TDM latency
+-----------
+
+A TDM read crosses three of these buses: the command bus to the source bank,
+the read data bus back to the spine, and the egress data bus to the target
+egress. Each adds one station and one slice edge register, so every pair has
+the eleven registers of the specification's TDM read pipeline, from the
+arbiter's grant to the egress output register.
+
+========================================  =====  ===========
+Figure                                    Limit  Simulated
+========================================  =====  ===========
+Latency, every bank-egress pair (cycles)  11     10
+Spread over the 64 pairs, with and        0      0
+without cell load (cycles)
+========================================  =====  ===========
+
+The testbench measures both from the ports (``FIGURE tdm_latency_cycles``
+and ``FIGURE tdm_latency_spread_cycles``) in bench 01 (runs/). Each of the 64
+pairs took 10 cycles. The run record TDM latency per pair lists them one by one.
+The spare cycle leaves room for one more station on one of the three hops,
+added for every slice alike, should routed timing need it.
+
+Crossbar faces
+--------------
+
+Sixteen 288-bit words meet at the crossbar, 8 from the data stations and 8 to
+the egress stations, about 2,450 wires on each of its west and east faces by
+the plan. A 120 um spine has 2,500 M4 and 1,875 M6 tracks before straps (see
+the specification, Spine height). ``make -C flow/hxc_top faces`` routes the
+placed top globally and counts the nets whose horizontal guides cross each
+face inside the spine, against the tracks that no strap covers. The faces are
+taken at the crossbar's cells, leaving out the outer twentieth on each side.
+
+======================  =============  =========================  ====================
+Face                    Nets crossing  Routes on M2 / M4 / M6     Share of free tracks
+======================  =============  =========================  ====================
+Plan, each face         about 2,450    M4 and M6 only             66% (M4 and M6)
+West, x = 260.1 um      2,916          1,735 / 1,848 / 1,016      65% / 74% / 58%
+East, x = 343.8 um      2,447          1,243 / 1,516 / 879        47% / 61% / 50%
+======================  =============  =========================  ====================
+
+The free tracks are 2,672 on M2, 2,497 on M4 and 1,741 on M6 across the
+spine. The west face carries more than the plan because the scheduler, the
+arbiter and the configuration paths lie west of the crossbar and cross it
+too. On M4 and M6 together the west face is at 68% and the east at 57%. The
+global route ended with 141 gcell edges over the router's derated capacity
+and none short of physical tracks. Of the 136 places in its congestion
+report, 42 are in the station bands and 94 in the spine between them. The
+spine's height holds at global route.
+
+Measuring the buses
+-------------------
+
+Run the script on a top DEF. It reads the kit's LEFs and the slice abstract
+by default (``--lef`` replaces them), reports its progress on standard error,
+and prints two tables, by bus and by bus and slice, in the form above:
+
+.. code-block:: sh
+
+   python3 flow/hxc_top/bus_lengths.py build/hxc_top/results/3_place.def \
+     --slice-def build/hxc_slice/results/6_final.def
+
+On a DEF with routed nets it gives the routed wire by layer instead, and then
+includes the branch to the next scan flop. ``--budget`` sets the length above
+which a bit is counted (200 um). It exits 1 when the DEF can't be parsed, a
+bus has no pin on a slice, a fabric pin belongs to no bus, a pin of a bus net
+can't be located, a pin reaches anything but its own station, a repeater is
+over a slice, a bus net reaches a second slice, or a net of the slice DEF
+joins two ports.
+
+What is not checked yet
+-----------------------
+
+The top is placed, not routed. So the layers of the table above are the
+plan, the lengths are estimates, and the hops have not been timed with
+extracted parasitics or a clock tree. The station-to-slice skew limit of
+20 ps is not measured here.
