@@ -8,13 +8,14 @@ CHECKS  := build/checks
 include tools/sim.mk
 include tools/scan.mk
 include tools/equiv.mk
+include tools/cover.mk
 
 .PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan check-route clean \
-  scan-shift-slice scan-shift-top scan-shift
+  scan-shift-slice scan-shift-top scan-shift coverage
 
 # Everything that a landing must pass, in the order of their cost
-test: model-test reset-x bench flow early check-floorplan check-route equiv scan-shift mutants
-	@echo "checks: 10 passed, 0 failed"
+test: model-test reset-x bench coverage flow early check-floorplan check-route equiv scan-shift mutants
+	@echo "checks: 11 passed, 0 failed"
 
 # Reference model
 model-test:
@@ -34,6 +35,22 @@ bench:
 	  echo "bench: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CHECKS)/$$level.bench || exit 1; \
 	done
+
+# Line and branch coverage of every bench run, by level
+coverage:
+	@mkdir -p $(COVER_DATA) $(COVER_LOGS)
+	@echo "coverage: building the bench with counters"
+	@$(COVER_BUILD) > $(COVER_DIR)/build.log 2>&1 || { tail -20 $(COVER_DIR)/build.log; exit 1; }
+	@for test in $(COVER_TESTS); do \
+	  echo "coverage: running $$test"; \
+	  rm -f $(COVER_DATA)/$$test.dat; \
+	  $(call COVER_RUN,$$test) || { tail -5 $(COVER_LOGS)/$$test.log; exit 1; }; \
+	  grep -q '^BENCH PASS' $(COVER_LOGS)/$$test.log && ! grep -q 'BENCH FAIL' $(COVER_LOGS)/$$test.log || \
+	    { tail -5 $(COVER_LOGS)/$$test.log; exit 1; }; \
+	done
+	$(PYTHON) tests/coverage/summary.py --data $(COVER_DATA) --tests $(COVER_TESTS) \
+	  --slice designs/hxc_slice.json --top designs/hxc_top.json --line-min 90 --branch-min 90 \
+	  --uncovered $(COVER_DIR)/uncovered.txt
 
 mutants:
 	$(SIGNOFF) run signoff/hxc_top.toml --only mutants --out $(CHECKS)/hxc_top.mutants

@@ -47,3 +47,6 @@ Records
   the mutation check.
 * ``bus_lengths_01.rst``: station-to-slice wire lengths of every bus on the
   placed top, and the crossbar faces.
+* ``coverage_01.rst``: line and branch coverage of the eleven bench runs at
+  both levels, and every miss with its reason.
+* ``tdm_latency_01.rst``: the TDM latency of every bank-egress pair.

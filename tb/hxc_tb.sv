@@ -1497,6 +1497,16 @@ module hxc_tb;
         end
     $display("FIGURE tdm_latency_cycles %0d", most);
     $display("FIGURE tdm_latency_spread_cycles %0d", most - least);
+
+    // Print every pair for the latency table
+    for (int phase = 0; phase < 2; phase++)
+      for (int b = 0; b < SLICES; b++)
+        for (int e = 0; e < SLICES; e++)
+          if (latency_max[phase][b][e] < 0)
+            $display("TDM_PAIR bank %0d egress %0d cells %0d none", b, e, phase);
+          else
+            $display("TDM_PAIR bank %0d egress %0d cells %0d min %0d max %0d", b, e, phase,
+                     latency_min[phase][b][e], latency_max[phase][b][e]);
   endtask
 
   // Half the calendar TDM, saturated uniform cells in the free cycles
@@ -1694,9 +1704,41 @@ module hxc_tb;
     wait_frame0();
   endtask
 
+  // Core reset around two back-to-back CREDIT_INIT writes. The second waits
+  // in its first data phase cycles until the first one's handshake has
+  // closed; moving the reset 1 ns at a time lets core-ready fall in each of
+  // those cycles.
+  task automatic reset_behind_transfer(input int offset_ns, inout int refused);
+    int first;
+    int second;
+    ahb_idle_wait();
+    ahb_start(addr_credit_init(5), 1'b1, 32'd17, EXPECT_ANY, 3'b010, first);
+    ahb_start(addr_credit_init(6), 1'b1, 32'd19, EXPECT_ANY, 3'b010, second);
+    do
+      @(address_started);
+    while (address_request.id != first);
+    #(real'(offset_ns));
+    rst_core_n = 1'b0;
+    repeat (MIN_RESET) @(posedge clk_core);
+    release_core_reset();
+    ahb_wait(first);
+    ahb_wait(second);
+    if (ahb_resp_of(second) == RESP_ERROR)
+      refused++;
+    wait_clear();
+    wait_core_ready();
+
+    // Check that neither cut write was done after the reset
+    ahb_check(addr_credit_init(5), 32'h0, 32'h3F, $sformatf("CREDIT_INIT[5] after a reset %0d ns into the first write",
+                                                              offset_ns));
+    ahb_check(addr_credit_init(6), 32'h0, 32'h3F, $sformatf("CREDIT_INIT[6] after a reset %0d ns into the first write",
+                                                              offset_ns));
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
-    watchdog_limit = 100000;
+    int refused;
+    watchdog_limit = 120000;
     power_up();
     credit_delay = 100;
     setup_rings(32);
@@ -1761,6 +1803,15 @@ module hxc_tb;
     credit_delay = 4;
     for (int diagonal = 0; diagonal < SLICES; diagonal++)
       reset_busy_rings(diagonal, 1 + 5 * diagonal);
+
+    note("core resets behind a core write, 1 ns apart");
+    set_cells(0);
+    refused = 0;
+    for (int offset = 4; offset <= 30; offset++)
+      reset_behind_transfer(offset, refused);
+    note($sformatf("%0d of 27 second writes ended with ERROR", refused));
+    if (refused == 0)
+      fail("no write behind a core write was cut by the core reset");
 
     note("traffic after the resets");
     setup_rings(32);
