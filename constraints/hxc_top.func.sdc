@@ -86,6 +86,7 @@ if {$scan_free} {
     # the scan enable tree.
     set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+    set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
 }
 
 # Cut the core chains' scan outputs here. They carry the chains only while

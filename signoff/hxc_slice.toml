@@ -56,3 +56,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["fab_egr_sof"]
+reason = "the egress marks calendar slot 0 from the slice's own frame timer, so the station's start-of-frame flag, kept on the bus for its width and order, feeds no logic"

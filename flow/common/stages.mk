@@ -135,7 +135,7 @@ $(RESULTS)/5_1_grt.odb: $(BUILD)/grt.inputs
 	$(ORFS) $(LATE_SETTINGS) do-5_1_grt
 
 # Detailed route with antenna repair
-ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(LATE_INPUTS)
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(LATE_INPUTS) $(ROUTE_SCRIPTS)
 $(eval $(call stage_inputs,route,$(ROUTE_INPUTS),$(LATE_SETTINGS)))
 
 route: grt $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.def $(ROUTE_CHECKS)
@@ -152,7 +152,7 @@ $(REPORTS)/route_bands.txt: $(RESULTS)/5_2_route.odb $(COMMON_DIR)/check_bands.t
 	@sed -n '/^bands:/p' $@
 
 # Fill cells, final database, netlist, parasitics and GDS
-FINAL_INPUTS = $(RESULTS)/5_2_route.odb $(LATE_INPUTS)
+FINAL_INPUTS = $(RESULTS)/5_2_route.odb $(LATE_INPUTS) $(FINAL_SCRIPTS)
 $(eval $(call stage_inputs,final,$(FINAL_INPUTS),$(LATE_SETTINGS)))
 
 final: route $(RESULTS)/6_final.gds

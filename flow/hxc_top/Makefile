@@ -22,6 +22,8 @@ FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/place_slices.tcl $(HERE)/pins.t
   $(HERE)/bumps.tcl $(COMMON)/scan_swap.tcl $(SLICE_LEF) $(SLICE_LIB_SLOW)
 PLACE_SCRIPTS = $(HERE)/port_buffers.tcl $(HERE)/stitch.tcl $(HERE)/repair_place.tcl $(COMMON)/scan_stitch.tcl
 CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(COMMON)/cts_repair.tcl $(SLICE_LIB_FAST)
+ROUTE_SCRIPTS = $(COMMON)/route_eco.tcl
+FINAL_SCRIPTS = $(HERE)/final_report_rc.tcl
 
 # Station to slice port register skew is budgeted at 20 ps, so the tree is
 # built to 15 and routing keeps the rest

@@ -45,6 +45,10 @@ export SCAN_OUT           = scan_out
 export SCAN_NO_LAST       = */stage1*
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
+
+# Leave scan_en and test_mode free in the flow's constraints, so that shift
+# paths get hold repair; the sign-off modes hold them by case analysis
+export HXC_SCAN_FREE = 1
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
 
 # Placement. Every pin is fixed at the floorplan, so the stock flow skips its
@@ -70,3 +74,11 @@ export PRE_CTS_TCL  = $(FLOW_COMMON_DIR)/output_buffers.tcl
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 6
 export CLOCK_WIRE_LAYER  = M5
+
+# Routing. Hold is repaired again on the extracted wires, with the fabric
+# nets free, since the station-to-slice skew exceeds what they hold unaided.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/route_eco.tcl
+export ROUTE_HOLD_MARGIN     = 6
+
+# Final report. The platform gives M8 and M9 no resistance.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report_rc.tcl

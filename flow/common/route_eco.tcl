@@ -1,0 +1,49 @@
+# Hold repair on the routed wires
+
+# Hold repair before routing runs on estimated wires, and gives up where it
+# would take setup slack that the estimate does not show. Time the routed
+# wires at both corners and repair hold again before the fill.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires for every corner
+set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $eco_spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $eco_spef
+}
+puts "route_eco: before, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# Free the nets kept without repeaters, so that hold repair may reach the
+# fabric nets between stations and slices. Setup repair does not run here,
+# so no repeater goes over a slice.
+set kept {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept $net
+  }
+}
+puts "route_eco: [llength $kept] kept nets freed for hold repair"
+
+# Repair hold, then setup with the fabric nets kept again, and legalize
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+foreach net $kept {
+  $net setDoNotTouch 1
+}
+repair_timing -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+
+# Time the repaired wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $eco_spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $eco_spef
+}
+puts "route_eco: after, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
