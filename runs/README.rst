@@ -50,3 +50,5 @@ Records
 * ``coverage_01.rst``: line and branch coverage of the eleven bench runs at
   both levels, and every miss with its reason.
 * ``tdm_latency_01.rst``: the TDM latency of every bank-egress pair.
+* ``flat_timing_01.rst``: flat timing of both levels' first routed netlists,
+  station-to-port-register skew, SLVT share and the routed outline check.

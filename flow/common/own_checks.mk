@@ -1,0 +1,135 @@
+# Flat timing, port register skew, threshold flavors and the routed outline
+
+# Keep the including Makefile's default goal
+OWN_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+OWN_CHECKS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+OWN_REPO       := $(abspath $(OWN_CHECKS_DIR)/../..)
+ifndef OPENROAD_EXE
+include $(OWN_REPO)/tools/flow.mk
+endif
+
+PYTHON        ?= python3
+FLAT          := $(OWN_REPO)/build/flat
+FLAT_THREADS  ?= 2
+FLAT_PNR       = $(OPENROAD_EXE) -no_init -threads $(FLAT_THREADS) -exit
+SLICE_RESULTS := $(OWN_REPO)/build/hxc_slice/results
+TOP_RESULTS   := $(OWN_REPO)/build/hxc_top/results
+KIT_LEF_DIR    = $(FLOW_HOME)/platforms/asap7/lef
+PORT_SKEW_BOUND ?= 20
+PORT_PATTERN    ?= fab_*
+
+# Kit Liberty of one corner (slow or fast) as a level's flow lists it. The
+# level's own Makefile is asked, since its print- target asks the stock flow,
+# which has no such list.
+flat_kit = $(MAKE) -s --no-print-directory -C $(OWN_REPO)/flow/$(1) --eval 'flat-kit: ; @echo $$(KIT_LIB_FILES_$(2))' flat-kit
+FLAT_LIBRARY_ss := slow
+FLAT_LIBRARY_ff := fast
+
+# Top netlist and parasitics: the final ones, or before the final stage a
+# netlist and parasitics written from the stage named (FLAT_TOP_STAGE=4_cts,
+# 5_1_grt or 5_2_route), extracted from detailed routes and else estimated
+FLAT_TOP_STAGE ?= 6_final
+ifeq ($(FLAT_TOP_STAGE),6_final)
+FLAT_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF    := $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_INPUTS  :=
+else
+FLAT_TOP_NETLIST := $(FLAT)/hxc_top_$(FLAT_TOP_STAGE).v
+FLAT_TOP_SPEF    := $(FLAT)/hxc_top_$(FLAT_TOP_STAGE).spef
+FLAT_TOP_INPUTS  := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+endif
+
+$(FLAT)/hxc_top_%.v $(FLAT)/hxc_top_%.spef: $(TOP_RESULTS)/%.odb $(OWN_CHECKS_DIR)/flat_estimate.tcl
+	@mkdir -p $(FLAT)
+	ODB=$< NETLIST=$(FLAT)/hxc_top_$*.v SPEF=$(FLAT)/hxc_top_$*.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	ESTIMATE=$(if $(filter 5_2_% 5_3_% 5_route 6_%,$*),extraction,$(if $(filter 5_1_%,$*),global_routing,placement)) \
+	LIB_FILES="$$($(call flat_kit,hxc_top,slow))" \
+	  $(FLAT_PNR) $(OWN_CHECKS_DIR)/flat_estimate.tcl > $(FLAT)/hxc_top_$*.log 2>&1 || (tail -20 $(FLAT)/hxc_top_$*.log; exit 1)
+
+FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+FLAT_SLICE_SPEF    ?= $(SLICE_RESULTS)/6_final.spef
+
+# Inputs of a flat session at corner $(1) (ss or ff)
+flat_inputs = FLAT_CORNER=$(1) LIB_FILES="$$($(call flat_kit,hxc_slice,$(FLAT_LIBRARY_$(1))))" \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF)
+
+# Flat timing of both levels, one corner and mode a session
+FLAT_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,flat-timing-$(corner)-$(mode)))
+.PHONY: flat-timing $(FLAT_RUNS)
+flat-timing: $(FLAT_RUNS)
+
+$(FLAT_RUNS): flat-timing-%: $(FLAT_TOP_INPUTS)
+	@mkdir -p $(FLAT)
+	@echo "$@: top from $(FLAT_TOP_STAGE), log in $(FLAT)/$@.log"
+	$(call flat_inputs,$(word 1,$(subst -, ,$*))) FLAT_LEVEL=hxc_top FLAT_MODE=$(word 2,$(subst -, ,$*)) \
+	SDC_FILE=$(OWN_REPO)/constraints/hxc_top.$(word 2,$(subst -, ,$*)).sdc REPORT=$(FLAT)/$@.txt \
+	  $(FLAT_PNR) $(OWN_CHECKS_DIR)/flat_timing.tcl > $(FLAT)/$@.log 2>&1 || (tail -20 $(FLAT)/$@.log; exit 1)
+	@grep '^flat:' $(FLAT)/$@.txt
+
+# The same timing of the slice alone
+SLICE_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,slice-timing-$(corner)-$(mode)))
+.PHONY: slice-timing $(SLICE_RUNS)
+slice-timing: $(SLICE_RUNS)
+
+$(SLICE_RUNS): slice-timing-%:
+	@mkdir -p $(FLAT)
+	@echo "$@: log in $(FLAT)/$@.log"
+	$(call flat_inputs,$(word 1,$(subst -, ,$*))) FLAT_LEVEL=hxc_slice FLAT_MODE=$(word 2,$(subst -, ,$*)) \
+	SDC_FILE=$(OWN_REPO)/constraints/hxc_slice.$(word 2,$(subst -, ,$*)).sdc REPORT=$(FLAT)/$@.txt \
+	  $(FLAT_PNR) $(OWN_CHECKS_DIR)/flat_timing.tcl > $(FLAT)/$@.log 2>&1 || (tail -20 $(FLAT)/$@.log; exit 1)
+	@grep '^flat:' $(FLAT)/$@.txt
+
+# Skew between stations and slice port registers, on the slice alone and flat
+PORT_SKEW_RUNS := $(foreach level,slice top,$(foreach corner,ss ff,port-skew-$(level)-$(corner)))
+.PHONY: port-skew port-skew-ss port-skew-ff $(PORT_SKEW_RUNS)
+port-skew: port-skew-ss port-skew-ff
+port-skew-ss: port-skew-slice-ss port-skew-top-ss
+port-skew-ff: port-skew-slice-ff port-skew-top-ff
+
+$(PORT_SKEW_RUNS): port-skew-%: $(FLAT_TOP_INPUTS)
+	@mkdir -p $(FLAT)
+	@echo "$@: log in $(FLAT)/$@.log"
+	$(call flat_inputs,$(word 2,$(subst -, ,$*))) FLAT_LEVEL=hxc_$(word 1,$(subst -, ,$*)) \
+	SDC_FILE=$(OWN_REPO)/constraints/hxc_$(word 1,$(subst -, ,$*)).func.sdc \
+	SKEW_BOUND=$(PORT_SKEW_BOUND) PORT_PATTERN='$(PORT_PATTERN)' REPORT=$(FLAT)/$@.txt \
+	  $(FLAT_PNR) $(OWN_CHECKS_DIR)/port_skew.tcl > $(FLAT)/$@.log 2>&1 || (grep '^skew:\|FAILED' $(FLAT)/$@.log; exit 1)
+	@grep '^skew:' $(FLAT)/$@.txt
+
+# Share of each threshold flavor in a level's final DEF
+VT_LEFS = $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF_DIR)/fakeram_256x128.lef \
+  $(KIT_LEF_DIR)/fakeram7_256x32.lef $(OWN_REPO)/build/hxc_slice/hxc_slice.lef
+SLVT_LIMIT   ?= 35
+VT_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+VT_TOP_DEF   ?= $(TOP_RESULTS)/6_final.def
+.PHONY: check-vt
+check-vt:
+	@mkdir -p $(FLAT)
+	$(PYTHON) $(OWN_CHECKS_DIR)/check_vt.py --level hxc_slice --def $(VT_SLICE_DEF) \
+	  --lef $(VT_LEFS) --slvt-limit $(SLVT_LIMIT) > $(FLAT)/check-vt-hxc_slice.txt; \
+	  status=$$?; cat $(FLAT)/check-vt-hxc_slice.txt; test $$status = 0
+	$(PYTHON) $(OWN_CHECKS_DIR)/check_vt.py --level hxc_top --def $(VT_TOP_DEF) \
+	  --lef $(VT_LEFS) --slvt-limit $(SLVT_LIMIT) > $(FLAT)/check-vt-hxc_top.txt; \
+	  status=$$?; cat $(FLAT)/check-vt-hxc_top.txt; test $$status = 0
+
+# Floorplan and scan targets of each routed level, as check-floorplan holds
+# the placed ones
+FLOORPLAN_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+FLOORPLAN_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+FLOORPLAN_TOP_DEF   ?= $(TOP_RESULTS)/6_final.def
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	$(PYTHON) $(OWN_CHECKS_DIR)/check_floorplan.py --level hxc_slice --def $(FLOORPLAN_SLICE_DEF) \
+	  --lef $(FLOORPLAN_LEFS) $(KIT_LEF_DIR)/fakeram_256x128.lef $(KIT_LEF_DIR)/fakeram7_256x32.lef \
+	  --utilization 56 --max-layer $$($(MAKE) -s -C $(OWN_REPO)/flow/hxc_slice print-MAX_ROUTING_LAYER) \
+	  --reserved $$(for name in LAYER PERIOD TRACKS; do $(MAKE) -s -C $(OWN_REPO)/flow/hxc_slice print-RESERVED_$$name; done) \
+	  --chains 8
+	$(PYTHON) $(OWN_CHECKS_DIR)/check_floorplan.py --level hxc_top --def $(FLOORPLAN_TOP_DEF) \
+	  --lef $(FLOORPLAN_LEFS) $(OWN_REPO)/build/hxc_slice/hxc_slice.lef \
+	  --utilization 0 --tolerance 100 --max-layer $$($(MAKE) -s -C $(OWN_REPO)/flow/hxc_top print-MAX_ROUTING_LAYER) \
+	  --chains 16
+
+.DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
