@@ -41,8 +41,11 @@ def main():
             failed += 1
             print(f"FAIL  {key}: {detail}")
 
-    # Count the detailed router's markers
-    drc = reports / "5_route_drc.rpt"
+    # Count the detailed router's markers, after the routed-stage repair
+    # where the level runs one
+    drc = reports / "5_route_eco_drc.rpt"
+    if not drc.exists():
+        drc = reports / "5_route_drc.rpt"
     if not drc.exists():
         print(f"FAIL  check-route/{args.level}/routing: no router report {drc}")
         return 1

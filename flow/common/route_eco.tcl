@@ -1,8 +1,8 @@
 # Hold repair on the routed wires
 
-# Hold repair before routing runs on estimated wires, and gives up where it
-# would take setup slack that the estimate does not show. Time the routed
-# wires at both corners and repair hold again before the fill.
+# Hold repair before routing can't reach the fabric nets, which are kept
+# without repeaters, and runs on estimated wires. Time the routed wires at
+# both corners and repair hold again before the fill.
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
@@ -16,9 +16,9 @@ foreach corner [sta::corners] {
 }
 puts "route_eco: before, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
-# Free the nets kept without repeaters, so that hold repair may reach the
-# fabric nets between stations and slices. Setup repair does not run here,
-# so no repeater goes over a slice.
+# Free the nets kept without repeaters for hold repair alone, so that it may
+# reach the fabric nets between stations and slices. Setup repair runs with
+# them kept again, so no repeater goes over a slice.
 set kept {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isDoNotTouch]} {

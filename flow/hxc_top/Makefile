@@ -8,8 +8,9 @@ COMMON := $(abspath $(HERE)/../common)
 SLICE_LEF      ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice.lef)
 SLICE_LIB_SLOW ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_slow.lib)
 SLICE_LIB_FAST ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_fast.lib)
-export SLICE_LEF SLICE_LIB_SLOW SLICE_LIB_FAST
-KIT_SETTINGS = $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+SLICE_GDS      ?= $(abspath $(HERE)/../../build/hxc_slice/results/6_final.gds)
+export SLICE_LEF SLICE_LIB_SLOW SLICE_LIB_FAST SLICE_GDS
+KIT_SETTINGS = $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_GDS)
 
 # Check the slice abstract before any stage reads it
 ifeq ($(filter clean,$(MAKECMDGOALS)),)
@@ -23,7 +24,7 @@ FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/place_slices.tcl $(HERE)/pins.t
 PLACE_SCRIPTS = $(HERE)/port_buffers.tcl $(HERE)/stitch.tcl $(HERE)/repair_place.tcl $(COMMON)/scan_stitch.tcl
 CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(COMMON)/cts_repair.tcl $(SLICE_LIB_FAST)
 ROUTE_SCRIPTS = $(COMMON)/route_eco.tcl
-FINAL_SCRIPTS = $(HERE)/final_report_rc.tcl
+FINAL_SCRIPTS = $(HERE)/final_report_rc.tcl $(SLICE_GDS)
 
 # Station to slice port register skew is budgeted at 20 ps, so the tree is
 # built to 15 and routing keeps the rest

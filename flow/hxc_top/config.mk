@@ -10,6 +10,7 @@ export WORK_HOME   ?= $(abspath $(TOP_FLOW_DIR)/../../build/hxc_top)
 
 # Slices as hardened blocks, with the timing view of the corner in use
 export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_GDS  = $(SLICE_GDS)
 SLICE_LIB_WC = $(SLICE_LIB_SLOW)
 SLICE_LIB_BC = $(SLICE_LIB_FAST)
 export ADDITIONAL_LIBS = $(SLICE_LIB_$(CORNER))
