@@ -40,9 +40,9 @@ set_load 4 $scan_outputs
 
 # Line edge
 set core [at_mean_arrival clk_core]
-set_input_delay {*}$core -max 350 $line_inputs
+set_input_delay {*}$core -max 360 $line_inputs
 set_input_delay {*}$core -min 0 $line_inputs
-set_output_delay {*}$core -max 350 $line_outputs
+set_output_delay {*}$core -max 360 $line_outputs
 set_output_delay {*}$core -min 0 $line_outputs
 
 # Fabric edge and reset

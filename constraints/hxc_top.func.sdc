@@ -74,6 +74,14 @@ set_input_delay {*}$ahb -min 0 -add_delay $scan_inputs
 set_output_delay {*}$core -max 350 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
+# Cut the scan inputs in this mode. Each reaches exactly one scan flop's SI
+# pin, through buffers only (the scan shift check traces every chain and
+# fails on a fork), and scan_en, held at 0 here, deselects SI. The shift mode
+# times them.
+if {!$scan_free} {
+    set_false_path -from $scan_inputs
+}
+
 # Cut each scan input's delay from the registers of the other clock. Every
 # chain stays within one clock, so a scan input reaches the other clock's
 # registers through no path.
