@@ -742,8 +742,11 @@ module hxc_tb;
       reset_rise_cycle = cycle;
     end
 
+    // At power-up, take ing_ready low as the reset's arrival only once the
+    // reset has had time to pass the stations, since a gate netlist starts
+    // from any state
     if (waiting_ready_fall) begin
-      if (ing_ready == '0) begin
+      if (ing_ready == '0 && (reset_fall_cycle > 0 || cycle >= RESET_SETTLE)) begin
         waiting_ready_fall = 1'b0;
         ready_low = 1'b1;
         clear_overdue = 1'b0;
@@ -1008,7 +1011,7 @@ module hxc_tb;
     byte kind;
     bit expect_sof;
     bit in_window;
-    if (ready_low)
+    if (ready_low || waiting_ready_fall)
       return;
     in_window = cycle >= measure_from && cycle < measure_to;
     frame = -1;
@@ -1328,6 +1331,15 @@ module hxc_tb;
     #0.1;
     rst_core_n = 1'b1;
   endtask
+
+  // Hold the design's assertions off until the power-up reset has passed
+  // the reset stations, which hold no value before it reaches them, so that
+  // a random start state of a gate netlist does not trip them
+  initial begin
+    $assertoff(0, dut);
+    repeat (8) @(posedge clk_core);
+    $asserton(0, dut);
+  end
 
   // Apply both resets from power-up and wait for frame 0
   task automatic power_up();
