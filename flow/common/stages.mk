@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PNR = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place report picture abstract cts grt route final all clean FORCE
+.PHONY: synth floorplan place report picture final-picture abstract cts grt route final all clean FORCE
 all: place
 
 # Write a stage's input sums, and touch the file only if one changed, so
@@ -186,13 +186,23 @@ $(BUILD)/$(LEVEL)_place.png: $(RESULTS)/3_place.def $(COMMON_DIR)/picture.tcl
 	  > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 	@echo "picture: $@"
 
+# Picture of the final layout
+final-picture: $(BUILD)/$(LEVEL)_final.png
+
+$(BUILD)/$(LEVEL)_final.png: $(RESULTS)/6_final.def $(COMMON_DIR)/picture.tcl
+	DEF=$(RESULTS)/6_final.def LEFS='$(KIT_TECH_LEF) $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS)' IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -no_splash -exit $(COMMON_DIR)/picture.tcl \
+	  > $(LOGS)/final_picture.log 2>&1 || (tail -20 $(LOGS)/final_picture.log; exit 1)
+	@echo "picture: $@"
+
 # Abstract of a hardened level, from the routed database where it exists
 # and else from the placed one: the LEF and a Liberty view of each corner,
 # each view in a session of its own with only its corner loaded
 ABSTRACT_SOURCE ?= $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
 ABSTRACT_VIEWS = $(BUILD)/$(LEVEL).lef $(foreach view,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(word 1,$(subst :, ,$(view))).lib)
 ABSTRACT_INPUTS = $(RESULTS)/$(ABSTRACT_SOURCE).odb $(wildcard $(RESULTS)/$(ABSTRACT_SOURCE).spef) $(SDC) \
-  $(COMMON_DIR)/abstract_lef.tcl $(COMMON_DIR)/abstract_view.tcl $(COMMON_DIR)/stages.mk $(BUILD)/kit.mk \
+  $(COMMON_DIR)/abstract_lef.tcl $(COMMON_DIR)/abstract_shapes.py $(COMMON_DIR)/abstract_view.tcl \
+  $(RESULTS)/$(ABSTRACT_SOURCE).def $(COMMON_DIR)/stages.mk $(BUILD)/kit.mk \
   $(foreach view,$(VIEW_CORNERS),$(KIT_LIB_FILES_$(word 1,$(subst :, ,$(view)))))
 $(eval $(call stage_inputs,abstract,$(ABSTRACT_INPUTS),$(ABSTRACT_SOURCE) $(ABSTRACT_SDC_SWITCHES)))
 
@@ -200,7 +210,7 @@ abstract: $(ABSTRACT_VIEWS)
 
 $(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.inputs
 	@mkdir -p $(LOGS)
-	ODB=$(RESULTS)/$(ABSTRACT_SOURCE).odb LEF=$@ \
+	ODB=$(RESULTS)/$(ABSTRACT_SOURCE).odb DEF=$(RESULTS)/$(ABSTRACT_SOURCE).def TECH_LEF=$(KIT_TECH_LEF) LEF=$@ \
 	  $(PNR) $(COMMON_DIR)/abstract_lef.tcl > $(LOGS)/abstract_lef.log 2>&1 || (tail -20 $(LOGS)/abstract_lef.log; exit 1)
 	@sed -n '/^abstract:/p' $(LOGS)/abstract_lef.log
 

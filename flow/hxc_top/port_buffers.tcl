@@ -27,7 +27,8 @@ foreach inst [$block getInsts] {
 
 # Sort the new buffers by the slice whose line port they serve
 set members {}
-set others 0
+set others {}
+set ahb {}
 foreach inst [$block getInsts] {
   if { [dict exists $existing [$inst getName]] } {
     continue
@@ -42,8 +43,17 @@ foreach inst [$block getInsts] {
   if { [regexp {^(ing|egr)(\d+)_} $port -> side k] && [dict exists $slices $k] } {
     dict lappend members $k $inst
   } else {
-    incr others
+    lappend others $inst
+    if { [string match ahb_* $port] } {
+      lappend ahb $inst
+    }
   }
+}
+
+# Spare the AHB port buffers from the flow's buffer removal too, which
+# otherwise leaves the AHB inputs meeting logic directly
+if { [llength $ahb] > 0 } {
+  set_dont_touch [lmap inst $ahb { $inst getName }]
 }
 
 # Keep each slice's buffers in the strip between its line edge and the die edge
@@ -66,4 +76,4 @@ dict for {k insts} $members {
   # Spare them from the flow's buffer removal ahead of timing-driven placement
   set_dont_touch [lmap inst $insts { $inst getName }]
 }
-puts "port_buffers: [dict size $members] strips of line port buffers, $others other port buffers"
+puts "port_buffers: [dict size $members] strips of line port buffers, [llength $others] other port buffers"
