@@ -9,9 +9,10 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/equiv.mk
 include tools/cover.mk
+include flow/common/own_checks.mk
 
 .PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan check-route clean \
-  scan-shift-slice scan-shift-top scan-shift coverage
+  scan-shift-slice scan-shift-top scan-shift coverage latency-table views top-final own-checks signoff
 
 # Everything that a landing must pass, in the order of their cost
 test: model-test reset-x bench coverage flow early check-floorplan check-route equiv scan-shift mutants
@@ -117,6 +118,50 @@ scan-shift-top: top
 	$(PYTHON) tests/scan/scan_shift.py --level hxc_top $(SCAN_TOP_SOURCE) --netlist $(SCAN_SLICE_NETLIST) \
 	  --sdc constraints/hxc_top.shift.sdc --chains 16 --partition-chains 8 \
 	  $(SCAN_MODELS) --simulator "$(SCAN_SIM)" --out $(SCAN_DIR)/hxc_top
+
+# Latency of every bank-egress pair from the bench's workload run
+latency-table: bench
+	$(PYTHON) tests/latency/table.py $(CHECKS)/hxc_top.bench/bench/workload.log runs/tdm_latency_01.rst
+
+# The top to GDS, and its abstract
+top-final: top
+	$(MAKE) -C flow/hxc_top final
+
+# Hand-off views of each level: GDS, LEF, Liberty of each corner, netlist,
+# parasitics and the constraints as the flow wrote them after the tree
+VIEWS = build/views
+views: top-final
+	@mkdir -p $(VIEWS)/hxc_slice $(VIEWS)/hxc_top
+	cp build/hxc_slice/results/6_final.gds $(VIEWS)/hxc_slice/hxc_slice.gds
+	cp build/hxc_slice/hxc_slice.lef build/hxc_slice/hxc_slice_slow.lib build/hxc_slice/hxc_slice_typ.lib \
+	  build/hxc_slice/hxc_slice_fast.lib $(VIEWS)/hxc_slice/
+	cp build/hxc_slice/results/6_final.v $(VIEWS)/hxc_slice/hxc_slice.v
+	cp build/hxc_slice/results/6_final.spef $(VIEWS)/hxc_slice/hxc_slice.spef
+	cp build/hxc_slice/results/6_final.sdc $(VIEWS)/hxc_slice/hxc_slice.sdc
+	$(MAKE) -C flow/hxc_top abstract
+	cp build/hxc_top/results/6_final.gds $(VIEWS)/hxc_top/hxc_top.gds
+	cp build/hxc_top/hxc_top.lef build/hxc_top/hxc_top_slow.lib build/hxc_top/hxc_top_typ.lib \
+	  build/hxc_top/hxc_top_fast.lib $(VIEWS)/hxc_top/
+	cp build/hxc_top/results/6_final.v $(VIEWS)/hxc_top/hxc_top.v
+	cp build/hxc_top/results/6_final.spef $(VIEWS)/hxc_top/hxc_top.spef
+	cp build/hxc_top/results/6_final.sdc $(VIEWS)/hxc_top/hxc_top.sdc
+	@ls -l $(VIEWS)/hxc_slice $(VIEWS)/hxc_top
+
+# The project's own checks of the routed levels
+own-checks: top-final
+	$(MAKE) check-floorplan-final check-vt flat-timing port-skew scan-shift equiv coverage latency-table
+
+# Every level from its sources to GDS and views, then the whole sign-off of
+# each level, one after the other, and the project's own checks. A failing
+# check does not stop the rest; the last line gives the count.
+signoff: views
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  echo "signoff: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || failed=$$((failed + 1)); \
+	done; \
+	$(MAKE) -k own-checks || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 3 steps failed"; test $$failed = 0
 
 clean:
 	rm -rf build/hxc_slice build/hxc_top build/equiv build/scan $(CHECKS)

@@ -4,10 +4,10 @@ LEVEL  := hxc_slice
 HERE   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 COMMON := $(abspath $(HERE)/../common)
 
-# Outline from the netlist: the target utilization, or a frozen outline
-# (SLICE_OUTLINE = WIDTH HEIGHT in um) once the RTL is frozen
+# Outline, frozen with the RTL at the 262.710 x 112.320 um that 56%
+# utilization gave. SLICE_OUTLINE= (empty) derives it from the netlist again.
 SLICE_UTILIZATION ?= 56
-SLICE_OUTLINE     ?=
+SLICE_OUTLINE     ?= 262.710 112.320
 
 FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/floorplan.tcl $(HERE)/macros.tcl $(HERE)/tapcell.tcl \
   $(HERE)/pdn.tcl $(COMMON)/count_cells.py $(COMMON)/pins.tcl $(COMMON)/bands.tcl $(COMMON)/scan_swap.tcl
