@@ -156,7 +156,10 @@ First review
      - minor
      - Skew between a station and the slice port registers is held to 20 ps.
      - Flat hold timing across both levels at the fast corner, and the
-       project's skew measurement.
+       project's skew measurement. On the first routed top the skew reached
+       34.7 ps at the slow corner, over the budget at four slices, and hold
+       met (+3.1 ps) only with the hold buffers that the routed repair puts
+       on the fabric nets (top route 01).
    * - 17
      - The ECC stage closes only when the egress data pins lie within about
        120 um of the line edge.

@@ -1,0 +1,83 @@
+Top route 01: the first top to GDS
+==================================
+
+The top was taken from synthesis to GDS on commit 80f6340, on the routed
+slice of the same commit, in about eight minutes on eight threads. The
+widened edge strips (15 um) let it route globally with no gcell edge short
+of tracks, and the detailed router left no marker.
+
+=====================  ===========================================
+Stage                  Result
+=====================  ===========================================
+Floorplan              die 567.38 x 623.16 um, channels 11.86 to
+                       11.96 um, edge strips 14.97 to 15.14 um
+Placement              WNS 0 at the slow corner (estimate)
+Clock tree             12,337 sinks, bounded at 15 ps of skew
+Global route           overflow 329 tracks on 324 gcell edges, all
+                       within the physical tracks
+Detailed route         0 markers, also after the routed repair
+Cells                  91,583 standard cells (check-vt)
+=====================  ===========================================
+
+Hold on the fabric nets
+-----------------------
+
+The first routed top (same flow without the routed repair) missed hold by
+up to 57.6 ps at the fast corner on 1,244 ends. Most were slice read data
+into the data stations and scan hops between station flops. Hold repair
+before routing had left them alone, because ``place_slices.tcl`` keeps every
+fabric net without repeaters, and the station flops' outputs that start the
+scan hops lie on such nets. The routed repair (``flow/common/route_eco.tcl``)
+extracts the routed wires, frees the kept nets for hold repair only, keeps
+them again for setup repair, and routes the changes:
+
+=================================  ==========  =========
+Routed repair                      Setup (ps)  Hold (ps)
+=================================  ==========  =========
+Before (flow's constraints)        -27.1       -39.1
+After                              -1.2        +5.4
+=================================  ==========  =========
+
+It added about 3,500 hold buffers, and the detailed router closed at 0
+markers. The flow's final report, after fill, gives WNS -13.52 ps at the
+slow corner on ``egr3_data[17]``: the line outputs carry up to four hold
+buffers from the repairs before routing, which the setup repair does not take
+out again.
+
+A trial that delayed each slice's clock pin by one buffer until its port
+registers met the mean arrival at its stations, ahead of the routed repair,
+left 761 hold misses instead of 1,244 but setup at -29.1 ps instead of -4.3
+ps (on the earlier database), so it was not kept.
+
+Flat timing and skew
+--------------------
+
+``make flat-timing`` on the final netlists and parasitics of both levels:
+
+===========  ======  ==================  ================
+Corner       Mode    Setup WNS (ps)      Hold WNS (ps)
+===========  ======  ==================  ================
+SS           func    -24.5 (168 ends)    +7.1
+SS           shift   +8,358.1            +7.1
+FF           func    +64.5               +3.1
+FF           shift   +8,623.4            +3.1
+===========  ======  ==================  ================
+
+The SS func figure is with the scan inputs cut in the functional mode
+(``constraints/hxc_top.func.sdc``). Before that cut, scan inputs to the
+slices' first scan flops missed by up to 385.5 ps at speed, since the
+flow's own variant of the constraints leaves them without setup checks. The
+168 ends left are line outputs of slices 3, 6 and 7, whose port budget flat
+timing takes from the mean arrival over every register, slice registers
+included.
+
+``make port-skew`` at the slow corner: the slice alone spreads its 680 port
+registers over 15.7 ps. Flat, the worst station-to-port-register skew per
+slice is 28.1, 22.1, 19.4, 8.1, 34.7, 18.7, 28.4 and 15.6 ps (slices 0 to 7),
+so four slices exceed the 20 ps budget. The stations of one slice spread over
+18 to 44 ps, because the data stations' registers lie behind a clock gate.
+The fast corner was not run, since the make target stops at the first
+failing corner.
+
+SLVT share: 5.0% of the slice's cells and 13.8% of the top's (``make
+check-vt``), against at most 35%.
