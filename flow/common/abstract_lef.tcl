@@ -100,42 +100,6 @@ proc between_bands {box bands} {
   return $pieces
 }
 
-# Find the level's own wires and straps inside the open strips, which the
-# level above would otherwise route over and short (seen in the top's GDS)
-set regions [open $::env(LEF).regions w]
-set pin_boxes [open $::env(LEF).pins w]
-dict for {layer edges} $strips {
-  lassign $die_box dx0 dy0 dx1 dy1
-  lassign [open_strips $die_box $edges $margin] ox0 oy0 ox1 oy1
-  foreach strip [list [list $dx0 $dy0 $ox0 $dy1] [list $ox1 $dy0 $dx1 $dy1] \
-                      [list $dx0 $dy0 $dx1 $oy0] [list $dx0 $oy1 $dx1 $dy1]] {
-    lassign $strip x0 y0 x1 y1
-    if {$x1 > $x0 && $y1 > $y0} {
-      puts $regions "$layer $strip"
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      puts $pin_boxes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    }
-  }
-}
-close $regions
-close $pin_boxes
-puts [exec python3 [file join [file dirname [info script]] abstract_shapes.py] --def $::env(DEF) \
-  --lef $::env(TECH_LEF) --regions $::env(LEF).regions --pins $::env(LEF).pins --out $::env(LEF).shapes]
-set strip_shapes [dict create]
-set file [open $::env(LEF).shapes]
-foreach line [split [read $file] "\n"] {
-  if {[llength $line] == 5} {
-    dict lappend strip_shapes [lindex $line 0] [lrange $line 1 4]
-  }
-}
-close $file
-file delete $::env(LEF).regions $::env(LEF).pins $::env(LEF).shapes
-
 # Write the obstructions in place of the written ones
 set obs "\n  OBS"
 set open_layers {}
@@ -148,9 +112,6 @@ foreach layer $layers {
   if {[dict exists $reserved $layer]} {
     set pieces [between_bands $box [dict get $reserved $layer]]
     lappend open_layers "$layer ([llength [dict get $reserved $layer]] bands)"
-  }
-  if {[dict exists $strip_shapes $layer]} {
-    lappend pieces {*}[dict get $strip_shapes $layer]
   }
   append obs "\n    LAYER $layer ;"
   foreach piece $pieces {
