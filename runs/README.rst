@@ -16,11 +16,16 @@ top_place_02          placement   0         0           +1.1       not run   -  
 slice_route_01        final       +37.3     0           +7.4       377 (1)   0 (2)  29,128
 top_cts_01            cts         -245.9    -23,900     -44.1      fails     -      324,563
 top_place_03          placement   0         0           not read   not run   -      324,563
+top_route_01          final       -13.5     -555        +5.4 (1)   0 (2)     0      336,410
+signoff_slice_01      sign-off    +38.7     0           +8.1       -         0      29,508 (3)
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
-(1) Tracks over the router's derated capacity, none over the physical
-tracks. (2) Two markers before the connection memories moved four M4 tracks
-down, none after.
+In the first table's row notes: slice_route_01 (1) tracks over the router's
+derated capacity, none over the physical tracks; (2) two markers before the
+connection memories moved four M4 tracks down, none after. top_route_01 (1)
+after the routed repair, by its own extraction; (2) no gcell edge short of
+physical tracks. signoff_slice_01 (3) die area; its timing is the sign-off
+command's, with extracted parasitics at SS and FF.
 
 
 Records
@@ -52,3 +57,6 @@ Records
 * ``tdm_latency_01.rst``: the TDM latency of every bank-egress pair.
 * ``flat_timing_01.rst``: flat timing of both levels' first routed netlists,
   station-to-port-register skew, SLVT share and the routed outline check.
+* ``top_route_01.rst``: the first top to GDS, hold on the fabric nets, flat
+  timing and skew.
+* ``signoff_slice_01.rst``: the first whole sign-off run on the routed slice.

@@ -81,3 +81,57 @@ failing corner.
 
 SLVT share: 5.0% of the slice's cells and 13.8% of the top's (``make
 check-vt``), against at most 35%.
+
+Shorts at slice pins
+--------------------
+
+The first whole sign-off run on the top (stopped before its DRC, see Sign-off
+top 01) traced 9 shorts in the top's GDS, all between top nets that meet
+pins of one slice (for example ``fab_egr_data[139]`` and ``clk_core`` of
+slice 4). The slice abstract leaves a strip open along each pin edge on the
+pin's layer, 0.2 um deeper than the pins, so that the top reaches the pins on
+their own layer. The slice's own wires and straps in those strips (380 shapes
+on M4 and 248 on M5, counted from the routed slice's DEF) are not in the
+abstract, and the top routes over them.
+
+Two trials obstructed those shapes in the abstract. Leaving out the wires
+that reach a pin, the top's global route stopped with DRT-0073 (no access
+point for 362 slice pins). Keeping them, less the pin shapes, left 1,144
+pins without access. Both were taken back (commit d84b08e), and the shorts
+stay open in ``signoff/pending``.
+
+Rebuilt on the frozen RTL
+-------------------------
+
+Both levels were rebuilt on commit d84b08e (frozen slice outline, AHB port
+buffers kept, the scan inputs cut in the functional mode). The slice came
+out as before (worst setup +25.09 ps in the flow's report). The top:
+
+===========================================  =====================
+Figure                                       Rebuilt top
+===========================================  =====================
+Routed repair, before (setup / hold)         -5.6 / -33.9 ps
+Routed repair, after (setup / hold)          -4.3 / +6.0 ps
+Flow's final report, SS                      WNS -10.07 ps (line
+                                             outputs)
+Router markers                               0
+Cells (check-vt)                             86,629, SLVT 13.5%
+===========================================  =====================
+
+``make flat-timing``, both final netlists with each slice's parasitics:
+
+===========  ======  ================  ================
+Corner       Mode    Setup WNS (ps)    Hold WNS (ps)
+===========  ======  ================  ================
+SS           func    +0.6              +6.9
+SS           shift   +8,314.9          +6.9
+FF           func    +148.2            +5.6
+FF           shift   +8,608.4          +2.8
+===========  ======  ================  ================
+
+``make port-skew``: the slice alone spreads its port registers over 15.7 ps
+(SS) and 14.3 ps (FF). Flat, the worst station-to-port-register skew is
+33.9 ps at SS (slices 1, 3, 5 and 7 over 20 ps) and 20.3 ps at FF (slice 6),
+so the 20 ps budget is not met. ``make check-floorplan-final``, ``make
+equiv`` (slice 11 s, top 30 s) and ``make scan-shift`` (8 and 80 chains) all
+pass on these netlists.
