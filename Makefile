@@ -12,7 +12,7 @@ include tools/cover.mk
 include flow/common/own_checks.mk
 
 .PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan check-route clean \
-  scan-shift-slice scan-shift-top scan-shift coverage latency-table views top-final own-checks signoff
+  scan-shift-slice scan-shift-top scan-shift coverage latency-table views own-checks signoff
 
 # Everything that a landing must pass, in the order of their cost
 test: model-test reset-x bench coverage flow early check-floorplan check-route equiv scan-shift mutants
@@ -56,13 +56,12 @@ coverage:
 mutants:
 	$(SIGNOFF) run signoff/hxc_top.toml --only mutants --out $(CHECKS)/hxc_top.mutants
 
-# Layout of each level at full size: the slice to GDS and its views, the
-# top through detailed routing
+# Layout of each level at full size to GDS, with the slice's views
 slice:
 	$(MAKE) -C flow/hxc_slice place final abstract
 
 top: slice
-	$(MAKE) -C flow/hxc_top place route
+	$(MAKE) -C flow/hxc_top place final
 
 flow: top
 
@@ -123,14 +122,10 @@ scan-shift-top: top
 latency-table: bench
 	$(PYTHON) tests/latency/table.py $(CHECKS)/hxc_top.bench/bench/workload.log runs/tdm_latency_01.rst
 
-# The top to GDS, and its abstract
-top-final: top
-	$(MAKE) -C flow/hxc_top final
-
 # Hand-off views of each level: GDS, LEF, Liberty of each corner, netlist,
 # parasitics and the constraints as the flow wrote them after the tree
 VIEWS = build/views
-views: top-final
+views: top
 	@mkdir -p $(VIEWS)/hxc_slice $(VIEWS)/hxc_top
 	cp build/hxc_slice/results/6_final.gds $(VIEWS)/hxc_slice/hxc_slice.gds
 	cp build/hxc_slice/hxc_slice.lef build/hxc_slice/hxc_slice_slow.lib build/hxc_slice/hxc_slice_typ.lib \
@@ -148,7 +143,7 @@ views: top-final
 	@ls -l $(VIEWS)/hxc_slice $(VIEWS)/hxc_top
 
 # The project's own checks of the routed levels
-own-checks: top-final
+own-checks: top
 	$(MAKE) check-floorplan-final check-vt flat-timing port-skew scan-shift equiv coverage latency-table
 
 # Every level from its sources to GDS and views, then the whole sign-off of

@@ -2,8 +2,9 @@
 
 source /opt/signoff/sdc.tcl
 
-# Read the flow's switch
+# Read the flow's switches
 set scan_free [expr {[info exists ::env(HXC_SCAN_FREE)] && $::env(HXC_SCAN_FREE)}]
+set timing_views [expr {[info exists ::env(HXC_TIMING_VIEWS)] && $::env(HXC_TIMING_VIEWS)}]
 
 # Core clock
 create_clock -name clk_core -period 740 [get_ports clk_core]
@@ -36,11 +37,13 @@ set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 
 # Drivers
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk_core clk_ahb}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $line_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $ahb_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {rst_core_n rst_ahb_n}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_in* scan_en test_mode}]
+if {!$timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk_core clk_ahb}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $line_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $ahb_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {rst_core_n rst_ahb_n}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_in* scan_en test_mode}]
+}
 
 # Loads
 set_load 4 $line_outputs

@@ -216,7 +216,11 @@ Repeaters
 
 No repeater is planned on any station-to-slice hop. The floorplan marks every
 fabric net, and the net beyond a lone buffer or inverter, as not to be
-touched, so that timing repair adds none over a slice. What the placed top
+touched, so that timing repair adds none over a slice. After routing, the
+hold repair frees these nets and adds hold buffers beside the stations (top
+route 01). The read data and configuration response hops from the outer
+slices reach a slew of up to 0.447 ns at the stations against the limit of
+0.32 ns, so the next plan must put a repeater on them in the row channel. What the placed top
 holds between the station register and the slice pin:
 
 .. list-table::

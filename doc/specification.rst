@@ -208,7 +208,7 @@ Pins by edge, unmirrored:
 Edge         Ports                                              Pins
 ===========  =================================================  ======
 West         ``ing_*``, ``egr_*`` (line)                        520
-South        ``fab_*``, clock, reset, scan, ``test_mode``       719
+South        ``fab_*``, clock, reset, scan, ``test_mode``       717
 ===========  =================================================  ======
 
 The scan pins sit at the east end of the south edge, so that each slice's
@@ -258,6 +258,12 @@ The outer slices' fabric buses cross the inner slices on M7, which the slices
 never use, so the partition has no feedthroughs. Stations and repeaters sit
 only in the channels and the spine. One clock cycle carries a bus about 200 um
 of M7 with no repeater over a slice.
+
+As placed, 805 of the 5,584 fabric bits run longer than 200 um (up to 378 um
+from the outer slices, bus lengths 01), because each column's stations share
+one band of the spine. Those hops meet setup in flat timing, but their slew
+at the stations exceeds the limit, so the outer rows need repeaters in the
+row channels (see the bus plan).
 
 Spine height
 ~~~~~~~~~~~~

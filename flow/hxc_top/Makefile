@@ -33,6 +33,10 @@ CTS_MAX_SKEW = 15
 FLOORPLAN_GENERATOR = python3 $(HERE)/floorplan.py --slice-lef $(SLICE_LEF) --tech-lef $(KIT_TECH_LEF) \
   --cell-lef $(KIT_SC_LEF) --out $(BUILD)/floorplan
 
+# Timing views: no driving cells, and scan_en and test_mode free so that
+# the views keep the scan arcs
+ABSTRACT_SDC_SWITCHES = HXC_TIMING_VIEWS=1 HXC_SCAN_FREE=1
+
 include $(HERE)/../../tools/flow.mk
 include $(COMMON)/stages.mk
 
