@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # Sort the new buffers by the slice whose line port they serve
 set members {}
 set others {}
-set ahb {}
+set kept {}
 foreach inst [$block getInsts] {
   if { [dict exists $existing [$inst getName]] } {
     continue
@@ -44,16 +44,16 @@ foreach inst [$block getInsts] {
     dict lappend members $k $inst
   } else {
     lappend others $inst
-    if { [string match ahb_* $port] } {
-      lappend ahb $inst
+    if { [string match ahb_* $port] || [string match rst_* $port] } {
+      lappend kept $inst
     }
   }
 }
 
-# Spare the AHB port buffers from the flow's buffer removal too, which
-# otherwise leaves the AHB inputs meeting logic directly
-if { [llength $ahb] > 0 } {
-  set_dont_touch [lmap inst $ahb { $inst getName }]
+# Spare the AHB and reset port buffers from the flow's buffer removal too,
+# which otherwise leaves those inputs meeting logic directly
+if { [llength $kept] > 0 } {
+  set_dont_touch [lmap inst $kept { $inst getName }]
 }
 
 # Keep each slice's buffers in the strip between its line edge and the die edge
