@@ -77,19 +77,17 @@ set_input_delay {*}$ahb -min 0 -add_delay $scan_inputs
 set_output_delay {*}$core -max 350 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
-# Cut the scan inputs in this mode. Each reaches exactly one scan flop's SI
-# pin, through buffers only (the scan shift check traces every chain and
-# fails on a fork), and scan_en, held at 0 here, deselects SI. The shift mode
-# times them.
+# Cut the scan inputs within each clock in this mode. Each reaches exactly
+# one scan flop's SI pin, through buffers only (the scan shift check traces
+# every chain and fails on a fork), and scan_en, held at 0 here, deselects
+# SI. The shift mode times them. Between the clocks, where every chain stays
+# within one clock, they keep a bound of one shift period.
 if {!$scan_free} {
-    set_false_path -from $scan_inputs
+    set_false_path -from [get_clocks clk_core] -through $scan_inputs -to [get_clocks clk_core]
+    set_false_path -from [get_clocks clk_ahb] -through $scan_inputs -to [get_clocks clk_ahb]
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_ahb] -through $scan_inputs -to [get_clocks clk_core]
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through $scan_inputs -to [get_clocks clk_ahb]
 }
-
-# Cut each scan input's delay from the registers of the other clock. Every
-# chain stays within one clock, so a scan input reaches the other clock's
-# registers through no path.
-set_false_path -from [get_clocks clk_core] -through $scan_inputs -to [get_clocks clk_ahb]
-set_false_path -from [get_clocks clk_ahb] -through $scan_inputs -to [get_clocks clk_core]
 
 if {$scan_free} {
     # Give the layout only their hold checks at speed. Their setup belongs
