@@ -18,14 +18,16 @@ top_cts_01            cts         -245.9    -23,900     -44.1      fails     -  
 top_place_03          placement   0         0           not read   not run   -      324,563
 top_route_01          final       -13.5     -555        +5.4 (1)   0 (2)     0      336,410
 signoff_slice_01      sign-off    +38.7     0           +8.1       -         0      29,508 (3)
+signoff_top_01        sign-off    met       0           met        -         (4)    353,567 (3)
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
 In the first table's row notes: slice_route_01 (1) tracks over the router's
 derated capacity, none over the physical tracks; (2) two markers before the
 connection memories moved four M4 tracks down, none after. top_route_01 (1)
 after the routed repair, by its own extraction; (2) no gcell edge short of
-physical tracks. signoff_slice_01 (3) die area; its timing is the sign-off
-command's, with extracted parasitics at SS and FF.
+physical tracks. signoff_slice_01 and signoff_top_01 (3) die area; their
+timing is the sign-off command's, with extracted parasitics at SS and FF.
+signoff_top_01 (4) see the record.
 
 
 Records
@@ -60,3 +62,4 @@ Records
 * ``top_route_01.rst``: the first top to GDS, hold on the fabric nets, flat
   timing and skew.
 * ``signoff_slice_01.rst``: the first whole sign-off run on the routed slice.
+* ``signoff_top_01.rst``: the whole sign-off runs on the routed top.

@@ -134,4 +134,7 @@ FF           shift   +8,608.4          +2.8
 33.9 ps at SS (slices 1, 3, 5 and 7 over 20 ps) and 20.3 ps at FF (slice 6),
 so the 20 ps budget is not met. ``make check-floorplan-final``, ``make
 equiv`` (slice 11 s, top 30 s) and ``make scan-shift`` (8 and 80 chains) all
-pass on these netlists.
+pass on these netlists. The outline check reads a slice utilization of 57.2%
+over the floorplan's core (56.0% placed), macro channels of 7.884 um, top
+channels of 11.856 to 11.964 um, a 119.88 um spine and edge strips of 14.97
+to 15.14 um.
