@@ -138,3 +138,8 @@ pass on these netlists. The outline check reads a slice utilization of 57.2%
 over the floorplan's core (56.0% placed), macro channels of 7.884 um, top
 channels of 11.856 to 11.964 um, a 119.88 um spine and edge strips of 14.97
 to 15.14 um.
+
+In a clean clone of commit 2a57e36, where the functional mode bounds the
+scan inputs between the clocks instead of cutting them, the flow's final
+report gave WNS 0 (worst +0.15 ps) at the slow corner on the rebuilt top,
+against -10.07 ps on the build of d84b08e.
