@@ -50,6 +50,33 @@ The second run, check by check (pending-row text shortened)::
     PASS  ir           2 of 2 items passed
           note: static, with ideal supplies: VDD at the 1188 points of power.sources; VSS at the 1584 points of power.sources
 
+The end of the run::
+
+    PASS  routing      6 of 6 items passed
+    FAIL  exceptions   2 of 3 items passed
+          fail paths: 12 of 34 exceptions match no path in any mode: set_false_path at constraints/hxc_top.func.sdc:82 ...
+    PASS  clocks       13 of 13 items passed
+    FAIL  constrained  18 of 19 items passed
+          fail crossings/func: clk_core to clk_ahb: no bound on the paths to u_control/u_ahb_slave/ahb_hrdata[17]$_DFFE_PP_/SI ...
+    PASS  sdc          21 of 21 items passed
+    FAIL  drc          3 of 5 items passed
+          fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (15.03, 511.12) in hxc_top ...
+          fail rule/M5.S.2: 6 of 'Min. vertical spacing between M5 : 40nm' at (111.13, 251.60) in hxc_top ...
+          note: the deck ran on 719 of the die's 3591 windows; --seed draws others
+    FAIL  levels       0 of 1 items passed
+          fail hxc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL hxc_top (not signed off): 23 passed; failed: crossings, drc, constrained, exceptions, levels; open: lvs, electrical
+
+The run's figures (also in ``runs/signoff.csv``): setup slack +5.96 ps at SS
+and hold slack +1.63 ps, timed on the slice views, 25.8 mW for the top's own
+cells, 2,011 mm of wire, 63,876 timed endpoints. The run took 2 hours 12
+minutes, most of it in DRC. The constraint file changed while the run went
+on (commit 2a57e36), and ``exceptions`` and ``constrained`` read the new one,
+so those two results mix both files. The ``levels`` check asks for a whole
+slice run on the GDS that the top merges; sign-off slice 01 judged the GDS
+before the rebuild.
+
 The crossings failure came from the functional mode's cut of the scan
 inputs, which made the search take them as asynchronous into the slices'
 scan pins. They are listed since, with the reason, and the functional mode
