@@ -1,6 +1,8 @@
 Bus lengths 01: the placed top's long buses
 ===========================================
 
+The lengths below come from the placed top of commit 71d819d.
+
 The first measure of the top's ten fabric buses, from the station register to
 the slice pin, on the placed top with 15 um edge strips. It decided the wire
 lengths, repeater counts and feedthrough checks of the bus plan

@@ -1,6 +1,8 @@
 Coverage 01: lines and branches of the bench
 ============================================
 
+The figures below were measured on the testbench and RTL of commit ea7c6e8.
+
 The bench's eleven runs together reach every counted line and branch of the
 slice's RTL, and all but 8 lines and 5 branches of the spine's own modules.
 Every one of those misses is code that no input can reach, or test mode.

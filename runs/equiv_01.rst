@@ -1,6 +1,8 @@
 Equivalence 01: routed slice and placed top against the RTL
 ============================================================
 
+These runs read the routed slice and the placed top of commit 71d819d.
+
 The equivalence checker proved the routed slice netlist, and the top's
 netlists after placement and after the clock tree, equal to the RTL. Each
 proof took under 35 seconds on two threads. The run goes through the make

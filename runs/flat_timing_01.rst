@@ -1,6 +1,8 @@
 Flat timing 01: both levels flat, port register skew, SLVT share and outline
 ============================================================================
 
+These runs read the first routed top, on the flow of commit 80f6340; ``runs/top_route_01.rst`` gives the figures of the rebuilt levels.
+
 The top was timed flat for the first time: the top's netlist with the routed
 slice's netlist under each of the eight ``g_slice[k].u_slice`` instances, the
 top's parasitics, and the slice's extracted parasitics read under every

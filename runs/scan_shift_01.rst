@@ -1,6 +1,8 @@
 Scan shift 01: every chain of the routed slice and the placed top
 =================================================================
 
+These runs read the routed slice and the placed top of commit 71d819d.
+
 The layout stitches the scan chains, so the RTL cannot show that they shift.
 ``tests/scan/scan_shift.py`` traces every chain of a level's netlist and then
 shifts a pattern through all of them at once in a gate-level simulation. On
