@@ -1,7 +1,7 @@
 Bus lengths 01: the placed top's long buses
 ===========================================
 
-The lengths below come from the placed top of commit 71d819d.
+The lengths below come from the placed top of commit 388c7ff.
 
 The first measure of the top's ten fabric buses, from the station register to
 the slice pin, on the placed top with 15 um edge strips. It decided the wire

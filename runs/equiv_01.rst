@@ -1,7 +1,7 @@
 Equivalence 01: routed slice and placed top against the RTL
 ============================================================
 
-These runs read the routed slice and the placed top of commit 71d819d.
+These runs read the routed slice of commit 4e46543 and the placed top of commit 388c7ff (later runs on the rebuilt levels are in ``runs/top_route_01.rst``).
 
 The equivalence checker proved the routed slice netlist, and the top's
 netlists after placement and after the clock tree, equal to the RTL. Each

@@ -1,7 +1,7 @@
 Scan shift 01: every chain of the routed slice and the placed top
 =================================================================
 
-These runs read the routed slice and the placed top of commit 71d819d.
+These runs read the routed slice of commit 4e46543 and the placed top of commit 388c7ff (later runs on the rebuilt levels are in ``runs/top_route_01.rst``).
 
 The layout stitches the scan chains, so the RTL cannot show that they shift.
 ``tests/scan/scan_shift.py`` traces every chain of a level's netlist and then
