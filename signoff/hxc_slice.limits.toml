@@ -27,3 +27,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 3.0      # estimate per 256x128 macro
 macro_mw.fakeram7_256x32 = 1.0      # estimate per 256x32 macro
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 262.710 x 112.320 um at 56% utilization
+max = 29508

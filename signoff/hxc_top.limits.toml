@@ -69,3 +69,7 @@ max = 11
 [[goal]]
 figure = "bench_tdm_latency_spread_cycles"  # FIGURE tdm_latency_spread_cycles: most minus least of those latencies, with and without cell load
 max = 0
+
+[[goal]]
+figure = "die_area_um2"             # die fixed at RTL freeze: 567.378 x 623.160 um, eight slices, 12 um channels, 120 um spine, 15 um edge strips
+max = 353568
