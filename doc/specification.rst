@@ -223,6 +223,23 @@ whole slice, is blocked for the top's trunks, so the macro pin channels and the
 logic band both keep two thirds of their M6. Supply straps use M5 and M6, and
 the supply pins are on M6.
 
+The top reaches the slice's pins through a strip along each pin edge, on the
+pin's own layer (M4 on the west edge, M5 on the south edge), 0.2 um deeper
+than the pins (0.284 um in all). The abstract leaves these strips open and
+obstructs the rest of every layer that the slice uses, so the strips must
+really be empty in the slice, or the top routes over metal that it cannot
+see. The slice flow therefore bars every track of the pin layer inside the
+strip that holds no pin, with a blockage one wire wide, and only the pins
+and the wires that leave them along their own tracks remain. A bar one track
+wide keeps the narrow-wire spacing (24 nm) to the pins' wires, where one
+wide blockage would need the wide-metal spacing of 72 nm and leave no lane
+beside a pin. Any wire of a net without a pin that still lies in a strip,
+for example one that ends on a pin's track beyond the pin, is written into
+the abstract as an obstruction. Obstructing the whole strip except the pin
+shapes was tried first and cost the top's router its access to 362 pins.
+Without the bars, the top's wires ended within 24 nm of the slice's own and
+shorted to them at ten pins.
+
 Top
 ~~~
 

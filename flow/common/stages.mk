@@ -201,7 +201,7 @@ $(BUILD)/$(LEVEL)_final.png: $(RESULTS)/6_final.def $(COMMON_DIR)/picture.tcl
 ABSTRACT_SOURCE ?= $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
 ABSTRACT_VIEWS = $(BUILD)/$(LEVEL).lef $(foreach view,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(word 1,$(subst :, ,$(view))).lib)
 ABSTRACT_INPUTS = $(RESULTS)/$(ABSTRACT_SOURCE).odb $(wildcard $(RESULTS)/$(ABSTRACT_SOURCE).spef) $(SDC) \
-  $(COMMON_DIR)/abstract_lef.tcl $(COMMON_DIR)/abstract_view.tcl $(COMMON_DIR)/stages.mk $(BUILD)/kit.mk \
+  $(COMMON_DIR)/abstract_lef.tcl $(COMMON_DIR)/abstract_view.tcl $(COMMON_DIR)/pins.tcl $(COMMON_DIR)/stages.mk $(BUILD)/kit.mk \
   $(foreach view,$(VIEW_CORNERS),$(KIT_LIB_FILES_$(word 1,$(subst :, ,$(view)))))
 $(eval $(call stage_inputs,abstract,$(ABSTRACT_INPUTS),$(ABSTRACT_SOURCE) $(ABSTRACT_SDC_SWITCHES)))
 

@@ -60,6 +60,9 @@ if {[llength $unplaced]} {
   error "floorplan: ports without a pin: [lrange $unplaced 0 9]"
 }
 
+# Keep the pin strips clear for the top
+keep_pin_strips $block
+
 # Block the top's share of M6 across the whole slice
 set layer [[ord::get_db_tech] findLayer $::env(RESERVED_LAYER)]
 set die [$block getDieArea]
