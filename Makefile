@@ -81,15 +81,21 @@ KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# The spine and the edge strips may differ from their targets by one row and
+# one M4 pitch (0.27 + 0.048 um), since the slices sit on the row grid and
+# move to put their pins on track.
+SLICE_FLOORPLAN_TARGETS = --utilization 56 --layer-limit M6 --chains 8
+TOP_FLOORPLAN_TARGETS = --slices 8 --channel-max 12 --spine 120 --edge-strip 15 --grid-tolerance 0.32 \
+  --layer-limit M7 --chains 16
+
 check-floorplan: flow
 	$(PYTHON) flow/common/check_floorplan.py --level hxc_slice --def build/hxc_slice/results/3_place.def \
 	  --lef $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef \
-	  --utilization 56 --max-layer $$($(MAKE) -s -C flow/hxc_slice print-MAX_ROUTING_LAYER) \
-	  --reserved M6 90 30 --chains 8
+	  --max-layer $$($(MAKE) -s -C flow/hxc_slice print-MAX_ROUTING_LAYER) \
+	  --reserved M6 90 30 $(SLICE_FLOORPLAN_TARGETS)
 	$(PYTHON) flow/common/check_floorplan.py --level hxc_top --def build/hxc_top/results/3_place.def \
 	  --lef $(CELL_LEFS) build/hxc_slice/hxc_slice.lef \
-	  --utilization 0 --tolerance 100 --max-layer $$($(MAKE) -s -C flow/hxc_top print-MAX_ROUTING_LAYER) \
-	  --chains 16
+	  --max-layer $$($(MAKE) -s -C flow/hxc_top print-MAX_ROUTING_LAYER) $(TOP_FLOORPLAN_TARGETS)
 
 # Router markers and final slack of each routed level
 check-route: flow

@@ -250,8 +250,8 @@ Upper       slice 0, R0           slice 1, MY
 outer
 Upper       slice 2, R0           slice 3, MY
 inner
-Spine       AHB, reset and        crossbar at the centre
-            configuration at the
+Spine       AHB, clocks, resets,  crossbar at the centre
+            scan and test at the
             west end
 Lower       slice 4, MX           slice 5, R180
 inner
@@ -264,6 +264,20 @@ and a 15 um strip for port buffers along each die edge, the die is 567.4 um
 wide and 623.2 um tall, about 0.354 mm2 (top placement 04). The plan's first
 estimate, from 260 x 128 um slices, was 542 x 666 um. The line ports of each
 slice lie on the die edge beside it.
+
+The east column is mirrored about Y and the lower half about X, so that each
+slice's line pins face the die edge beside it and all its other signal pins
+(fabric, clock, reset, scan and ``test_mode``) face the spine. The line ports
+of slice k (``ingk_*`` and ``egrk_*``) lie on that die edge within the
+slice's height. The AHB, clock, reset, scan and ``test_mode`` ports lie on
+the west die edge within the spine's height. The column channel and the two
+row channels are each at most 12 um wide. The spine is 120 um tall and each
+edge strip is 15 um wide, both within 0.32 um, because the slices sit on the
+0.27 um row grid and move by up to one M4 pitch (0.048 um) to put their pins
+on track. The top has no utilization target, since its outline follows from
+the slices, channels, spine and strips. Top signals use M1 to M7. The
+project's floorplan check holds the placed and routed top to each of these
+items.
 
 The plan gave the edge strips 5 um. Each slice's 520 line pins lie within
 26 um of the die edge, and their nets, the die's pins and the port buffers

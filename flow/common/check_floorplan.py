@@ -3,12 +3,10 @@
 
 import argparse
 import fnmatch
-import json
 import re
 import sys
 from pathlib import Path
 
-SLICE_ORIENT = {0: "N", 1: "FN", 2: "N", 3: "FN", 4: "FS", 5: "S", 6: "FS", 7: "S"}
 BUFFERS = re.compile(r"^(BUF|INV|HB)")
 
 
@@ -31,6 +29,32 @@ def read_lef_sizes(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
     return sizes, classes
+
+
+def read_lef_pins(paths, macro):
+    """First port rectangle of each signal pin of one macro, in um."""
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        found = re.search(r"^MACRO\s+%s\s*$(.*?)^END\s+%s\s*$" % (re.escape(macro), re.escape(macro)), text, re.S | re.M)
+        if not found:
+            continue
+        for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", found[1], re.S | re.M):
+            if re.search(r"USE\s+(POWER|GROUND)", body):
+                continue
+            rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", body)
+            if rect:
+                pins[name] = tuple(float(v) for v in rect.groups())
+    return pins
+
+
+def read_lef_layers(paths):
+    """Routing layers in the order of the technology LEF."""
+    layers = []
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        layers += re.findall(r"^LAYER\s+(\S+)\s*$\s*TYPE\s+ROUTING\s*;", text, re.M)
+    return layers
 
 
 def read_lef_vias(paths):
@@ -84,9 +108,12 @@ def routed_spans(routing, layer, via_layers):
 
 
 def read_def(path, wire_layer=None, lef_vias=None):
+    return read_def_text(Path(path).read_text(errors="replace"), wire_layer, lef_vias)
+
+
+def read_def_text(text, wire_layer=None, lef_vias=None):
     """Outline, tracks, instances, pins, blockages and nets of a DEF file.
     With wire_layer, also the Y spans of signal wiring on that layer."""
-    text = Path(path).read_text(errors="replace")
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
     layout = {}
     layout["die"] = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -124,6 +151,7 @@ def read_def(path, wire_layer=None, lef_vias=None):
     nets = {}
     spans = {}
     routed = 0
+    net_layers = {}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)[1]
     for entry in section.split(";"):
         head = re.match(r"\s*-\s+(\S+)", entry)
@@ -133,12 +161,18 @@ def read_def(path, wire_layer=None, lef_vias=None):
             nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
             if routing:
                 routed += 1
+                used = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", routing))
+                for via in set(re.findall(r"\)\s+([^\s()+;]+)", routing)):
+                    used |= via_layers.get(via, set())
+                for layer in used:
+                    net_layers.setdefault(layer, []).append(name)
                 if wire_layer:
                     found_spans = routed_spans(routing, wire_layer, via_layers)
                     if found_spans:
                         spans[name] = [(low / units, high / units) for low, high in found_spans]
     layout["nets"] = nets
     layout["routed_nets"] = routed
+    layout["net_layers"] = net_layers
     layout["wire_spans"] = spans
     return layout
 
@@ -160,6 +194,9 @@ class Checker:
         else:
             self.failed += 1
             print(f"FAIL  {key}: {detail}")
+
+    def skip(self, name, reason):
+        print(f"skip  check-floorplan/{self.level}/{name}: not judged, {reason}")
 
 
 def trace_chains(components, nets, pins, chains, scan_in, scan_out):
@@ -211,17 +248,15 @@ def trace_chains(components, nets, pins, chains, scan_in, scan_out):
 
 
 def read_floorplan(level, path, def_file):
-    """The core and settings that the floorplan derived: the slice's make
-    variables or the top's plan. By default the one in the level's build folder."""
+    """The core and settings that the slice's floorplan derived, from its make
+    variables in the build folder. The top takes its figures from the options."""
+    if level != "hxc_slice":
+        return None, None, {}
     if path is None:
-        build = Path(def_file).resolve().parent.parent
-        path = build / ("floorplan.mk" if level == "hxc_slice" else "floorplan/floorplan.json")
+        path = Path(def_file).resolve().parent.parent / "floorplan.mk"
     path = Path(path)
     if not path.is_file():
         return path, None, {}
-    if path.suffix == ".json":
-        plan = json.loads(path.read_text())
-        return path, plan["core"], plan
     settings = dict(re.findall(r"^export\s+(\w+)\s*=\s*(.+?)\s*$", path.read_text(), re.M))
     core = [float(v) for v in settings["CORE_AREA"].split()] if "CORE_AREA" in settings else None
     return path, core, settings
@@ -232,18 +267,31 @@ def main():
     parser.add_argument("--level", required=True, choices=["hxc_slice", "hxc_top"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--utilization", type=float, required=True, help="target in percent")
+    parser.add_argument("--utilization", type=float, help="target in percent; none at the top")
     parser.add_argument("--tolerance", type=float, default=2.0)
-    parser.add_argument("--max-layer", required=True)
+    parser.add_argument("--max-layer", required=True, help="the flow's top routing layer")
+    parser.add_argument("--layer-limit", required=True, help="top signal layer that the level may use")
     parser.add_argument("--reserved", nargs=3, metavar=("LAYER", "PERIOD", "TRACKS"))
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--chain-length", type=int, default=1000)
     parser.add_argument("--no-last", default="*/stage1*")
-    parser.add_argument("--floorplan", help="floorplan.mk of the slice or floorplan.json of the top; "
-                        "by default the one in the level's build folder")
-    parser.add_argument("--channel-limit", type=float, default=12.0, help="widest channel between slices, um")
+    parser.add_argument("--floorplan", help="floorplan.mk of the slice, by default the one in its build folder")
+    parser.add_argument("--slices", type=int, help="slice instances at the top")
+    parser.add_argument("--slice-master", default="hxc_slice")
+    parser.add_argument("--channel-max", type=float, help="widest channel between slices, um")
+    parser.add_argument("--spine", type=float, help="spine height, um")
+    parser.add_argument("--edge-strip", type=float, help="strip from each die edge to the slices, um")
+    parser.add_argument("--grid-tolerance", type=float, help="how far the spine and strips may move with "
+                        "the row grid and the pin tracks, um")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
+    if args.level == "hxc_top":
+        missing = [name for name in ("slices", "channel_max", "spine", "edge_strip", "grid_tolerance")
+                   if getattr(args, name) is None]
+        if missing:
+            parser.error("the top needs " + ", ".join("--" + name.replace("_", "-") for name in missing))
+    elif args.utilization is None or args.reserved is None:
+        parser.error("the slice needs --utilization and --reserved")
 
     pending = []
     if Path(args.pending).exists():
@@ -275,7 +323,10 @@ def main():
     floorplan, core, plan = read_floorplan(args.level, args.floorplan, args.def_file)
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in cells.values() if c[0] in sizes)
     macro_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in macros.values())
-    if core:
+    if args.utilization is None:
+        check.skip("utilization", "the top has no utilization target, its outline follows from the slices, "
+                   "channels, spine and edge strips")
+    elif core:
         core_width, core_height = core[2] - core[0], core[3] - core[1]
         utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
         check.item("utilization", abs(utilization - args.utilization) <= args.tolerance,
@@ -299,14 +350,27 @@ def main():
         overlaps += any(x0 < m[2] - 1e-3 and x1 > m[0] + 1e-3 and y0 < m[3] - 1e-3 and y1 > m[1] + 1e-3 for m in macro_boxes)
     check.item("keep-outs", overlaps == 0, f"{overlaps} standard cells over a macro or partition")
 
-    # Routing layers of the flow's settings
-    limit = {"hxc_slice": "M6", "hxc_top": "M7"}[args.level]
-    check.item("routing-layers", args.max_layer == limit, f"signals up to {args.max_layer}, limit {limit}")
+    # Routing layers of the flow's settings and of the routed signal nets
+    layers = read_lef_layers(args.lef)
+    allowed = layers[:layers.index(args.layer_limit) + 1] if args.layer_limit in layers else []
+    check.item("routing-layers", args.max_layer in allowed,
+               f"the flow routes signals up to {args.max_layer}, limit {args.layer_limit}")
+    if layout["routed_nets"]:
+        above = {layer: nets for layer, nets in layout["net_layers"].items() if layer in layers and layer not in allowed}
+        used = [layer for layer in layers if layer in layout["net_layers"]]
+        check.item("routed-layers", bool(allowed) and not above,
+                   f"{layout['routed_nets']} routed signal nets on {', '.join(used)}, "
+                   + (f"{sum(len(nets) for nets in above.values())} above {args.layer_limit} "
+                      f"({', '.join(f'{layer}: {sorted(nets)[:2]}' for layer, nets in above.items())})" if above
+                      else f"none above {args.layer_limit}"))
+    else:
+        check.skip("routed-layers", "the DEF holds no signal routes (the placed DEF), the routed DEF is judged "
+                   "by check-floorplan-final")
 
     if args.level == "hxc_slice":
         check_slice(check, args, macros, sizes, layout, floorplan, core, plan)
     else:
-        check_top(check, args, macros, sizes, layout, floorplan, plan)
+        check_top(check, args, macros, sizes, layout)
 
     # Scan chains by tracing SI and QN through the netlist
     pins, nets = layout["pins"], layout["nets"]
@@ -401,68 +465,167 @@ def check_slice(check, args, macros, sizes, layout, floorplan, core, settings):
                    f"{len(inside)} nets inside a band {sorted(inside)[:3]}")
 
 
-def check_top(check, args, macros, sizes, layout, floorplan, plan):
+def placed_box(component, size):
+    """Outline of a placed block. A quarter turn swaps its sides, a mirror
+    does not."""
+    master, x, y, orient = component
+    width, height = size
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def placed_point(component, size, point):
+    """A point of the block's own frame in the frame of the level."""
+    master, x, y, orient = component
+    width, height = size
+    px, py = point
+    if orient in ("FN", "S"):
+        px = width - px
+    if orient in ("FS", "S"):
+        py = height - py
+    return (x + px, y + py)
+
+
+def facing(box, point):
+    """Edge of a box that a point lies on, or None when it lies inside."""
+    x, y = point
+    gaps = {"west": x - box[0], "east": box[2] - x, "south": y - box[1], "north": box[3] - y}
+    side = min(gaps, key=gaps.get)
+    return side if gaps[side] <= 0.5 else None
+
+
+def check_top(check, args, macros, sizes, layout):
     pins, die = layout["pins"], layout["die"]
-    width = die[2] - die[0]
+    middle_x, middle_y = (die[0] + die[2]) / 2, (die[1] + die[3]) / 2
 
-    # Slices in their rows and orientations
-    wrong = []
+    # Find every slice instance by name and master
     slices = {}
-    for name, c in macros.items():
-        found = re.search(r"g_slice\[(\d)\]", name)
-        if found:
-            slices[int(found[1])] = c
-            if SLICE_ORIENT[int(found[1])] != c[3]:
-                wrong.append(f"{found[1]}:{c[3]}")
-    check.item("macro-orientation", len(slices) == 8 and not wrong, f"{len(slices)} slices, wrong orientations {wrong}")
+    for name, component in macros.items():
+        found = re.match(r"g_slice\[(\d+)\]", name)
+        if found and component[0] == args.slice_master:
+            slices.setdefault(int(found[1]), []).append((name, component))
+    doubled = sorted(k for k, found in slices.items() if len(found) > 1)
+    slices = {k: found[0] for k, found in sorted(slices.items())}
+    present = sorted(slices)
+    check.item("slices", present == list(range(args.slices)) and not doubled,
+               f"{len(present)} of {args.slices} {args.slice_master} instances, indices {present}"
+               + (f", more than one instance of {doubled}" if doubled else ""))
 
-    # Line ports on the die edge beside their slice, AHB at the west
+    # Sort them into columns by the die's middle, and into rows by height
+    boxes = {k: placed_box(component, sizes[component[0]]) for k, (name, component) in slices.items()}
+    column_of = {k: "west" if (box[0] + box[2]) / 2 < middle_x else "east" for k, box in boxes.items()}
+    half_of = {k: "lower" if (box[1] + box[3]) / 2 < middle_y else "upper" for k, box in boxes.items()}
+    columns = {side: sorted((k for k in boxes if column_of[k] == side), key=lambda k: boxes[k][1])
+               for side in ("west", "east")}
+    arranged = all(len(columns[side]) == 4 for side in columns) and all(
+        [half_of[k] for k in columns[side]] == ["lower", "lower", "upper", "upper"] for side in columns)
+    layout_text = ", ".join(f"{side} {columns[side]}" for side in columns)
+
+    # Mirror the right column about Y and the lower half about X
+    expected = {(False, False): "N", (True, False): "FN", (False, True): "FS", (True, True): "S"}
+    wrong = []
+    for k, (name, component) in slices.items():
+        want = expected[(column_of[k] == "east", half_of[k] == "lower")]
+        if component[3] != want:
+            wrong.append(f"slice {k} ({column_of[k]}, {half_of[k]}) {component[3]}, wants {want}")
+    check.item("slice-orientation", bool(slices) and not wrong,
+               f"{len(slices)} slices judged, " + ("; ".join(wrong) if wrong else
+               ", ".join(f"{k} {slices[k][1][3]}" for k in slices)))
+
+    # Measure channels, spine and edge strips, bottom to top in each column
+    if not arranged:
+        reason = f"slices not in two columns of four, two each side of the middle ({layout_text})"
+        for name in ("channel-column", "channel-rows", "spine", "edge-strips"):
+            check.item(name, False, f"cannot be measured, {reason}")
+    else:
+        rows = list(zip(columns["west"], columns["east"]))
+        column_gaps = [boxes[east][0] - boxes[west][2] for west, east in rows]
+        check.item("channel-column", all(0.0 < gap <= args.channel_max for gap in column_gaps),
+                   f"{', '.join(f'{gap:.3f}' for gap in column_gaps)} um in the four rows, limit {args.channel_max:g} um")
+        row_gaps = {}
+        for side, stack in columns.items():
+            row_gaps[f"{side} lower"] = boxes[stack[1]][1] - boxes[stack[0]][3]
+            row_gaps[f"{side} upper"] = boxes[stack[3]][1] - boxes[stack[2]][3]
+        check.item("channel-rows", all(0.0 < gap <= args.channel_max for gap in row_gaps.values()),
+                   ", ".join(f"{name} {gap:.3f}" for name, gap in row_gaps.items()) + f" um, limit {args.channel_max:g} um")
+        spine = {side: boxes[stack[2]][1] - boxes[stack[1]][3] for side, stack in columns.items()}
+        check.item("spine", all(abs(height - args.spine) <= args.grid_tolerance for height in spine.values()),
+                   ", ".join(f"{side} {height:.3f}" for side, height in spine.items())
+                   + f" um tall, target {args.spine:g} +- {args.grid_tolerance:g} um")
+        strips = {
+            "west": [boxes[k][0] - die[0] for k in columns["west"]],
+            "east": [die[2] - boxes[k][2] for k in columns["east"]],
+            "south": [boxes[stack[0]][1] - die[1] for stack in columns.values()],
+            "north": [die[3] - boxes[stack[3]][3] for stack in columns.values()],
+        }
+        check.item("edge-strips", all(abs(width - args.edge_strip) <= args.grid_tolerance
+                                      for widths in strips.values() for width in widths),
+                   ", ".join(f"{side} {min(widths):.3f}" + (f" to {max(widths):.3f}" if max(widths) - min(widths) > 5e-4 else "")
+                             for side, widths in strips.items())
+                   + f" um, target {args.edge_strip:g} +- {args.grid_tolerance:g} um")
+
+    # Turn each slice pin into the top's frame. Line pins face the die edge
+    # beside the slice, and every other signal pin faces the spine.
+    slice_pins = read_lef_pins(args.lef, args.slice_master)
     offside = []
-    for name, (layer, x, y) in pins.items():
-        found = re.match(r"(ing|egr)(\d)_", name)
-        if found:
-            west = int(found[2]) % 2 == 0
-            if (west and x > 0.5) or (not west and x < width - 0.5):
-                offside.append(name)
-        elif name.startswith("ahb_") and x > 0.5:
-            offside.append(name)
-    check.item("pin-sides", not offside, f"{len(pins)} pins, off their side: {offside[:3]}")
+    counted = {"line": 0, "spine": 0}
+    for k, (name, component) in slices.items():
+        size = sizes[component[0]]
+        box = boxes[k]
+        for pin, rect in slice_pins.items():
+            kind = "line" if pin.startswith(("ing_", "egr_")) else "spine"
+            want = column_of[k] if kind == "line" else ("north" if half_of[k] == "lower" else "south")
+            centre = placed_point(component, size, ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2))
+            side = facing(box, centre)
+            counted[kind] += 1
+            if side != want:
+                offside.append(f"slice {k} {pin} {side or 'inside'}, wants {want}")
+    check.item("slice-pin-sides", bool(slice_pins) and bool(slices) and not offside,
+               f"{counted['line']} line pins and {counted['spine']} fabric, clock, reset and scan pins of "
+               f"{len(slices)} slices ({len(slice_pins)} signal pins in the {args.slice_master} LEF), "
+               f"{len(offside)} off their side {offside[:3]}")
 
-    # Channels, spine and edge strips as the floorplan derived them. Slices
-    # move by up to a track pitch when their pins are put on track.
-    if not plan or len(slices) != 8:
-        check.item("slice-channels", False, f"no floorplan {floorplan}, or {len(slices)} slices of 8")
-        return
-    slot = {int(k): (v["row"], v["column"]) for k, v in plan["slices"].items()}
-    boxes = {}
-    for k, c in slices.items():
-        w, h = sizes[c[0]]
-        boxes[slot[k]] = (c[1], c[2], c[1] + w, c[2] + h)
-    rows = ["lower_outer", "lower_inner", "upper_inner", "upper_outer"]
-    measured = {
-        "column": [boxes[(row, "east")][0] - boxes[(row, "west")][2] for row in rows],
-        "lower": [boxes[("lower_inner", side)][1] - boxes[("lower_outer", side)][3] for side in ("west", "east")],
-        "upper": [boxes[("upper_outer", side)][1] - boxes[("upper_inner", side)][3] for side in ("west", "east")],
-    }
-    planned = {name: (box[2] - box[0]) if name == "column" else (box[3] - box[1]) for name, box in plan["channels"].items()}
-    tolerance = 0.1
-    for name in ("column", "lower", "upper"):
-        low, high = min(measured[name]), max(measured[name])
-        check.item(f"channel-{name}", abs(low - planned[name]) <= tolerance and abs(high - planned[name]) <= tolerance
-                   and high <= args.channel_limit,
-                   f"{low:.3f} to {high:.3f} um, floorplan {planned[name]:.3f} um, limit {args.channel_limit:.0f} um")
-    spine = [boxes[("upper_inner", side)][1] - boxes[("lower_inner", side)][3] for side in ("west", "east")]
-    spine_plan = plan["spine"][3] - plan["spine"][1]
-    check.item("spine", all(abs(value - spine_plan) <= tolerance for value in spine),
-               f"{min(spine):.3f} to {max(spine):.3f} um, floorplan {spine_plan:.3f} um")
-    strips = {
-        "west": (min(boxes[(row, "west")][0] for row in rows) - die[0], plan["strips"]["west"][2] - plan["strips"]["west"][0]),
-        "east": (die[2] - max(boxes[(row, "east")][2] for row in rows), plan["strips"]["east"][2] - plan["strips"]["east"][0]),
-        "south": (min(boxes[("lower_outer", side)][1] for side in ("west", "east")) - die[1], plan["core"][1] - plan["die"][1]),
-        "north": (die[3] - max(boxes[("upper_outer", side)][3] for side in ("west", "east")), plan["die"][3] - plan["core"][3]),
-    }
-    check.item("edge-strips", all(abs(value - want) <= tolerance for value, want in strips.values()),
-               ", ".join(f"{name} {value:.3f} um (floorplan {want:.3f})" for name, (value, want) in strips.items()))
+    # Put each line port on the die edge beside its slice, level with it
+    line_ports = {}
+    other_ports = {}
+    for name, (layer, x, y) in pins.items():
+        found = re.match(r"(?:ing|egr)(\d+)_", name)
+        if found:
+            line_ports[name] = (int(found[1]), x, y)
+        elif name not in ("VDD", "VSS"):
+            other_ports[name] = (x, y)
+    offside = []
+    for name, (k, x, y) in sorted(line_ports.items()):
+        if k not in boxes:
+            offside.append(f"{name} has no slice {k}")
+            continue
+        edge = die[0] if column_of[k] == "west" else die[2]
+        if abs(x - edge) > 0.5 or not boxes[k][1] <= y <= boxes[k][3]:
+            offside.append(f"{name} at {x:.3f}, {y:.3f}")
+    check.item("line-ports", bool(line_ports) and not offside,
+               f"{len(line_ports)} line ports on the west or east die edge beside their slice, "
+               f"{len(offside)} elsewhere {offside[:3]}")
+
+    # Keep the AHB, clock, reset, test and scan ports at the spine's west end
+    if arranged:
+        spine_low = max(boxes[columns[side][1]][3] for side in columns)
+        spine_high = min(boxes[columns[side][2]][1] for side in columns)
+        offside = [f"{name} at {x:.3f}, {y:.3f}" for name, (x, y) in sorted(other_ports.items())
+                   if abs(x - die[0]) > 0.5 or not spine_low <= y <= spine_high]
+        groups = sorted({re.sub(r"(_.*|\[.*)", "", name) for name in other_ports})
+        check.item("spine-ports", bool(other_ports) and not offside,
+                   f"{len(other_ports)} ports ({', '.join(groups)}) on the west die edge between "
+                   f"{spine_low:.3f} and {spine_high:.3f} um, {len(offside)} elsewhere {offside[:3]}")
+    else:
+        check.item("spine-ports", False, f"cannot be judged without the spine, slices {layout_text}")
+
+    # Name what this check leaves to others
+    check.skip("reserved-layer", "the third of M6 kept for the top's trunks lies inside the slice and is "
+               "judged on the slice")
+    check.skip("slice-macros", "macro row, pin channels and connection memories are judged on the slice")
+    check.skip("bus-routes", "the layer and the repeaters of each fabric bus over a slice are not "
+               "measured here")
 
 
 if __name__ == "__main__":

@@ -84,18 +84,51 @@ $(SLICE_RUNS): slice-timing-%:
 # Skew between stations and slice port registers, on the slice alone and flat
 PORT_SKEW_RUNS := $(foreach level,slice top,$(foreach corner,ss ff,port-skew-$(level)-$(corner)))
 .PHONY: port-skew port-skew-ss port-skew-ff $(PORT_SKEW_RUNS)
-port-skew: port-skew-ss port-skew-ff
-port-skew-ss: port-skew-slice-ss port-skew-top-ss
-port-skew-ff: port-skew-slice-ff port-skew-top-ff
 
+# Each run writes its report and, once it has judged every slice, its verdict
 $(PORT_SKEW_RUNS): port-skew-%: $(FLAT_TOP_INPUTS)
 	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/$@.txt $(FLAT)/$@.verdict
 	@echo "$@: log in $(FLAT)/$@.log"
 	$(call flat_inputs,$(word 2,$(subst -, ,$*))) FLAT_LEVEL=hxc_$(word 1,$(subst -, ,$*)) \
 	SDC_FILE=$(OWN_REPO)/constraints/hxc_$(word 1,$(subst -, ,$*)).func.sdc \
-	SKEW_BOUND=$(PORT_SKEW_BOUND) PORT_PATTERN='$(PORT_PATTERN)' REPORT=$(FLAT)/$@.txt \
+	SKEW_BOUND=$(PORT_SKEW_BOUND) PORT_PATTERN='$(PORT_PATTERN)' REPORT=$(FLAT)/$@.txt VERDICT=$(FLAT)/$@.verdict \
 	  $(FLAT_PNR) $(OWN_CHECKS_DIR)/port_skew.tcl > $(FLAT)/$@.log 2>&1 || (grep '^skew:\|FAILED' $(FLAT)/$@.log; exit 1)
 	@grep '^skew:' $(FLAT)/$@.txt
+
+# Run every level and corner of a set to the end, even past a failing one,
+# then write and print one line per level, corner and slice. A run that left
+# no verdict stopped before it judged its slices.
+define port_skew_table
+	@rm -f $(foreach run,$(1),$(FLAT)/$(run).verdict) $(FLAT)/$(2).txt
+	@$(MAKE) --no-print-directory -k $(1) || true
+	@for run in $(1); do \
+	  if [ -s $(FLAT)/$$run.verdict ]; then \
+	    awk -v run=$$run '/^skew: / && / slice=/ { \
+	      for (i = 2; i <= NF; i++) { split($$i, pair, "="); field[pair[1]] = pair[2] } \
+	      printf "%-10s %-7s %-20s %10s %6s  %s\n", field["level"], field["corner"], field["slice"], field["worst"], field["bound"], field["result"]; \
+	      lines++ } \
+	      END { if (!lines) printf "%-39s %10s %6s  %s\n", run, "none", "-", "FAILED (no slice judged)" }' $(FLAT)/$$run.txt; \
+	  else \
+	    printf "%-39s %10s %6s  %s\n" $$run none - "FAILED (no verdict, see $$run.log)"; \
+	  fi; \
+	done > $(FLAT)/$(2).txt
+	@echo "port-skew: worst skew of each level, corner and slice against $(PORT_SKEW_BOUND) ps"
+	@printf 'port-skew: %-10s %-7s %-20s %10s %6s  %s\n' level corner slice "worst, ps" bound result
+	@sed 's/^/port-skew: /' $(FLAT)/$(2).txt
+	@over=$$(grep -cv ' met$$' $(FLAT)/$(2).txt); \
+	echo "port-skew: $$over of $$(wc -l < $(FLAT)/$(2).txt) over the bound or not judged, table in $(FLAT)/$(2).txt"; \
+	test $$over = 0
+endef
+
+port-skew:
+	$(call port_skew_table,$(PORT_SKEW_RUNS),port-skew)
+
+port-skew-ss:
+	$(call port_skew_table,$(filter %-ss,$(PORT_SKEW_RUNS)),port-skew-ss)
+
+port-skew-ff:
+	$(call port_skew_table,$(filter %-ff,$(PORT_SKEW_RUNS)),port-skew-ff)
 
 # Share of each threshold flavor in a level's final DEF
 VT_LEFS = $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -115,7 +148,7 @@ check-vt:
 	  status=$$?; cat $(FLAT)/check-vt-hxc_top.txt; test $$status = 0
 
 # Floorplan and scan targets of each routed level, as check-floorplan holds
-# the placed ones
+# the placed ones, with the targets that the Makefile gives it
 FLOORPLAN_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 FLOORPLAN_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
@@ -124,12 +157,11 @@ FLOORPLAN_TOP_DEF   ?= $(TOP_RESULTS)/6_final.def
 check-floorplan-final:
 	$(PYTHON) $(OWN_CHECKS_DIR)/check_floorplan.py --level hxc_slice --def $(FLOORPLAN_SLICE_DEF) \
 	  --lef $(FLOORPLAN_LEFS) $(KIT_LEF_DIR)/fakeram_256x128.lef $(KIT_LEF_DIR)/fakeram7_256x32.lef \
-	  --utilization 56 --max-layer $$($(MAKE) -s -C $(OWN_REPO)/flow/hxc_slice print-MAX_ROUTING_LAYER) \
+	  --max-layer $$($(MAKE) -s -C $(OWN_REPO)/flow/hxc_slice print-MAX_ROUTING_LAYER) \
 	  --reserved $$(for name in LAYER PERIOD TRACKS; do $(MAKE) -s -C $(OWN_REPO)/flow/hxc_slice print-RESERVED_$$name; done) \
-	  --chains 8
+	  $(SLICE_FLOORPLAN_TARGETS)
 	$(PYTHON) $(OWN_CHECKS_DIR)/check_floorplan.py --level hxc_top --def $(FLOORPLAN_TOP_DEF) \
 	  --lef $(FLOORPLAN_LEFS) $(OWN_REPO)/build/hxc_slice/hxc_slice.lef \
-	  --utilization 0 --tolerance 100 --max-layer $$($(MAKE) -s -C $(OWN_REPO)/flow/hxc_top print-MAX_ROUTING_LAYER) \
-	  --chains 16
+	  --max-layer $$($(MAKE) -s -C $(OWN_REPO)/flow/hxc_top print-MAX_ROUTING_LAYER) $(TOP_FLOORPLAN_TARGETS)
 
 .DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] flat_read.tcl]
 set bound [setting SKEW_BOUND]
 set pattern [setting PORT_PATTERN]
 set report [open [setting REPORT] w]
+set verdict_file [setting VERDICT]
+file delete -force $verdict_file
 
 proc line {text} {
   puts $text
@@ -109,8 +111,11 @@ if {$level eq "hxc_slice"} {
     }
   }
   if {![dict size $registers]} {
-    line "skew: level=hxc_slice corner=$corner registers=0 result=FAILED (no port register for $pattern)"
+    line "skew: level=hxc_slice corner=$corner slice=hxc_slice worst=none bound=$bound result=FAILED registers=0 reason=no_port_register"
     close $report
+    set verdict [open $verdict_file w]
+    puts $verdict "verdict: level=hxc_slice corner=$corner result=FAILED (no port register for $pattern)"
+    close $verdict
     exit 1
   }
 
@@ -136,8 +141,9 @@ if {$level eq "hxc_slice"} {
     lappend failures [format "spread %.1f ps" $spread]
   }
   set result [expr {[llength $failures] ? "EXCEEDED" : "met"}]
-  line [format "skew: level=hxc_slice corner=%s registers=%d arrival=%.1f..%.1f spread=%.1f bound=%s result=%s" \
-    $corner [dict size $registers] $low $high $spread $bound $result]
+  line [format "skew: level=hxc_slice corner=%s slice=hxc_slice worst=%.1f bound=%s result=%s registers=%d arrival=%.1f..%.1f" \
+    $corner $spread $bound $result [dict size $registers] $low $high]
+  set summary [format "worst=%.1f bound=%s" $spread $bound]
 } else {
   set prefixes [lmap slice $slices { string cat [get_full_name $slice] / }]
   set outside_slices [list outside $prefixes]
@@ -176,8 +182,8 @@ if {$level eq "hxc_slice"} {
     if {![dict size $stations] || ![dict size $registers]} {
       set empty 1
       lappend failures "$name: [dict size $stations] stations, [dict size $registers] port registers"
-      line [format "skew: slice=%s pins=%d stations=%d port_registers=%d result=FAILED (empty group)" \
-        $name [llength $pins] [dict size $stations] [dict size $registers]]
+      line [format "skew: level=hxc_top corner=%s slice=%s worst=none bound=%s result=FAILED pins=%d stations=%d port_registers=%d reason=empty_group" \
+        $corner $name $bound [llength $pins] [dict size $stations] [dict size $registers]]
       continue
     }
 
@@ -209,12 +215,14 @@ if {$level eq "hxc_slice"} {
     line "Worst pair of $name: $port, launch [get_full_name $launch], capture [get_full_name $capture], skew [format %+.1f $skew] ps"
     set station_times [lmap register [dict keys $stations] { lindex [arrival $register] 2 }]
     set register_times [lmap register [dict keys $registers] { lindex [arrival $register] 2 }]
-    line [format "skew: slice=%s pins=%d stations=%d (%.1f..%.1f) port_registers=%d (%.1f..%.1f) pairs=%d over_bound=%d worst=%+.1f" \
-      $name [llength $pins] [dict size $stations] [tcl::mathfunc::min {*}$station_times] [tcl::mathfunc::max {*}$station_times] \
+    set result [expr {abs($skew) > $bound ? "EXCEEDED" : "met"}]
+    line [format "skew: level=hxc_top corner=%s slice=%s worst=%+.1f bound=%s result=%s pins=%d stations=%d station_arrival=%.1f..%.1f port_registers=%d register_arrival=%.1f..%.1f pairs=%d over_bound=%d" \
+      $corner $name $skew $bound $result [llength $pins] [dict size $stations] \
+      [tcl::mathfunc::min {*}$station_times] [tcl::mathfunc::max {*}$station_times] \
       [dict size $registers] [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] \
-      [dict size $pairs] $over $skew]
+      [dict size $pairs] $over]
     line ""
-    if {abs($skew) > $bound} {
+    if {$result ne "met"} {
       lappend failures "$name: [format %+.1f $skew] ps"
     }
     set worst_all [expr {max($worst_all, abs($skew))}]
@@ -222,9 +230,16 @@ if {$level eq "hxc_slice"} {
   set result [expr {$empty ? "FAILED (empty group)" : [llength $failures] ? "EXCEEDED" : "met"}]
   line [format "skew: level=hxc_top corner=%s slices=%d worst=%.1f bound=%s result=%s" \
     $corner [llength $slices] $worst_all $bound $result]
+  set summary [format "slices=%d worst=%.1f bound=%s" [llength $slices] $worst_all $bound]
 }
 
 close $report
+
+# Write the verdict last, so that a run cut short leaves none
+set verdict [open $verdict_file w]
+puts $verdict "verdict: level=$level corner=$corner $summary result=$result"
+close $verdict
+
 if {[llength $failures]} {
   puts "port_skew: FAILED, [join $failures {; }]"
   exit 1
