@@ -567,3 +567,52 @@ reset                    core reset ends when core-ready rises.
 
 ``test_mode`` bypasses both reset synchronizers. Every other register uses a
 synchronous reset or none.
+
+Line ports after core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges in this section are ``clk_core`` rising edges counted from the first
+one after ``rst_core_n`` rises, which is edge 1. When ``rst_core_n`` rises well
+clear of a clock edge, the release passes these registers:
+
+===========  ===================================================  ===============
+Edge         Register                                             Place
+===========  ===================================================  ===============
+1, 2         core reset synchronizer, first and second stage      spine
+3 to 9       hold counter, counting to 7                          spine
+10           centre station                                       spine centre
+11           column station                                       spine column
+12           slice input register (core reset ends)               slice edge
+13           memory clear starts, one row of 256 in each cycle    slice
+269          clear done (SLICE_STATUS bit 0)                      slice
+270          ``ing_ready``, from clear done                       slice line edge
+===========  ===================================================  ===============
+
+Calendar frame 0 starts 256 edges after core reset ends, so its T0 is edge
+268. The first word that a slice takes is in the cycle that ends on edge 271.
+
+The synchronizer takes the release on edge 1, or on edge 2 when ``rst_core_n``
+rises close to edge 1. Each event below can therefore come one edge after its
+nominal edge, and never before it. All slices act on the same edge.
+
+===============  ==============================================  =======  ==========
+Port             Event                                           Nominal  Window
+===============  ==============================================  =======  ==========
+``ing_ready``    loads 1                                         270      270 to 271
+``ing_valid``    first transfer, with ``ing_valid`` held high    271      271 to 272
+``ing_sof``      first loads 1 (T0 - 1 of frame 0)               267      267 to 268
+``ing_frame``    loads 0 for frame 0                             267      267 to 268
+``egr_sof``      first loads 1 (T0 + 10 of frame 0)              278      278 to 279
+===============  ==============================================  =======  ==========
+
+A framer that holds ``ing_valid`` high from the moment ``rst_core_n`` rises
+has no word taken before edge 271, and has a word taken at every slice on
+edge 272 at the latest. ``egr_valid`` has no fixed first edge, because words
+leave only after software has enabled TDM or written CREDIT_INIT.
+
+The reset reaches ``ing_ready`` on the third ``clk_core`` edge after
+``rst_core_n`` falls, or on the fourth when the fall is close to an edge. A
+pulse that ends earlier still holds the core in reset for the whole count
+above, but words can transfer on the edges of the count before ``ing_ready``
+is first low, and they are lost with the reset. The window holds from that
+edge on.

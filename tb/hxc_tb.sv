@@ -10,11 +10,16 @@ module hxc_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int MIN_RESET = 8;
 
+  // Line ports after rst_core_n rises, in clk_core edges from the first edge
+  // after the rise. The reset synchronizer may release one edge late.
+  localparam int FIRST_TRANSFER_EDGE = 271;
+  localparam int FRAME0_EDGE = 268;
+  localparam int RELEASE_SPREAD = 1;
+
   // Bounds that the interface leaves open; each is far above the design's own
   // latency, so that a late port fails without the bench guessing the stations
   localparam int RESET_SETTLE = 12;
   localparam int CLEAR_SLACK = 64;
-  localparam int FRAME0_SLACK = 24;
   localparam int MARKER_MARGIN = 40;
   localparam int DELIVERY_BOUND = 200;
 
@@ -182,6 +187,12 @@ module hxc_tb;
   longint ready_fall_cycle = 0;
   bit core_running = 1'b0;
   int epoch = 1;
+
+  // Release window of the line ports
+  longint release_cycle = 0;
+  bit release_hold = 1'b0;
+  logic [SLICES-1:0] release_reached = '0;
+  longint first_transfer_edge = 0;
 
   // Frame tracking
   bit frames_on = 1'b0;
@@ -814,8 +825,9 @@ module hxc_tb;
         note("frame 0 starts");
         if (frame0_parity)
           fail("ing_frame=1 for frame 0, the first after the reset");
-        if (next - reset_rise_cycle < CLEAR_CYCLES || next - reset_rise_cycle > CLEAR_CYCLES + FRAME0_SLACK)
-          fail($sformatf("frame 0 starts %0d cycles after rst_core_n rose", next - reset_rise_cycle));
+        if (next - release_cycle < FRAME0_EDGE || next - release_cycle > FRAME0_EDGE + RELEASE_SPREAD)
+          fail($sformatf("frame 0 starts on edge %0d after rst_core_n rose, outside edges %0d to %0d",
+                         next - release_cycle, FRAME0_EDGE, FRAME0_EDGE + RELEASE_SPREAD));
       end else if ((next - frame0_t0) % SLOTS != 0) begin
         fail($sformatf("ing_sof %0d cycles into frame %0d", (next - frame0_t0) % SLOTS, frame_of(next)));
       end
@@ -1202,14 +1214,60 @@ module hxc_tb;
           end
         end
       end
+
+      // Keep ing_valid high through the release window, with a cell that is
+      // dropped for its egress wherever no traffic is due
+      if (release_hold && !send) begin
+        word = cell_word(b, SLICES + b, 0, epoch);
+        send = 1'b1;
+      end
+
       if (send && ing_ready[b] && core_running) begin
         ing_valid[b] = 1'b1;
         ing_data[b] = word;
         record_ingress(b, word);
       end else begin
-        ing_valid[b] = 1'b0;
+        ing_valid[b] = send && release_hold;
         ing_data[b] = word;
       end
+    end
+  endfunction
+
+  // Check the edge that ends this cycle against the release window: no
+  // transfer before it opens, and a transfer at every slice on its last edge.
+  // After a pulse of a cycle or two the reset reaches a slice only after
+  // rst_core_n has risen, so its words count from the edge that finds
+  // ing_ready low.
+  function automatic void check_release();
+    longint edge_number;
+    logic [SLICES-1:0] transfer;
+    if (!release_hold)
+      return;
+    if (!rst_core_n) begin
+      release_hold = 1'b0;
+      return;
+    end
+    edge_number = cycle + 1 - release_cycle;
+    release_reached |= ~ing_ready;
+    transfer = ing_valid & ing_ready & release_reached;
+    if (transfer != '0 && first_transfer_edge == 0) begin
+      first_transfer_edge = edge_number;
+      if (edge_number < FIRST_TRANSFER_EDGE)
+        fail($sformatf("ingress transfer (ing_ready=%02h) on edge %0d after rst_core_n rose, before edges %0d to %0d",
+                       ing_ready, edge_number, FIRST_TRANSFER_EDGE, FIRST_TRANSFER_EDGE + RELEASE_SPREAD));
+    end
+    if (edge_number == FIRST_TRANSFER_EDGE + RELEASE_SPREAD) begin
+      if (release_reached != '1)
+        fail($sformatf("ing_ready never low at slices %02h between the rise of rst_core_n and edge %0d",
+                       ~release_reached, edge_number));
+      else if (transfer != '1)
+        fail($sformatf("ing_ready=%02h with ing_valid high on edge %0d after rst_core_n rose, the last of the window",
+                       ing_ready, edge_number));
+      if (first_transfer_edge == 0)
+        note("no ingress transfer in the window");
+      else
+        note($sformatf("first ingress transfer on edge %0d after rst_core_n rose", first_transfer_edge));
+      release_hold = 1'b0;
     end
   endfunction
 
@@ -1268,6 +1326,7 @@ module hxc_tb;
       check_egress();
       drive_credits();
       drive_ingress();
+      check_release();
       if (cycle > watchdog_limit) begin
         $display("BENCH FAIL: watchdog at cycle %0d", cycle);
         $finish;
@@ -1326,10 +1385,17 @@ module hxc_tb;
     rst_core_n = 1'b0;
   endtask
 
+  // Raise ing_valid with the reset, so that every edge of the window is tried
   task automatic release_core_reset();
     @(negedge clk_core);
     #0.1;
     rst_core_n = 1'b1;
+    ing_valid = '1;
+    release_cycle = cycle;
+    release_reached = '0;
+    first_transfer_edge = 0;
+    release_hold = 1'b1;
+    check_release();
   endtask
 
   // Hold the design's assertions off until the power-up reset has passed
