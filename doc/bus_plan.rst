@@ -204,50 +204,47 @@ station for each slice. The column stations are not fenced into the bands.
 As placed, those of slices 0, 6 and 7 are in the row channels and the others
 in the spine.
 
-Inside a band the placer is free to move a station along the column. It puts
-the data, command, calendar, configuration and notice stations towards the
-spine's centre, near their spine registers. It puts the egress stations of
-the outer row near their pins at the line edge, and those of the inner row
-about halfway to the crossbar. For read data and commands of the outer row,
-the hop to the slice therefore carries most of the distance.
+Inside a band, each station register stands under the slice pin that it
+serves (``flow/hxc_top/stations.tcl``). After the first global placement the
+script finds, by query, the fabric pin on each station register's net
+(straight, or through a repeater or the inverter after a flop that has only
+an inverted output), and packs the register, with that inverter, into the
+band's rows nearest the slice, within 2 um of the pin's x position. The
+station's clock gate goes to the middle of its registers. The legalizer and
+the repairs then move them no further than their neighbours. Left to the
+placer, the stations gathered near the crossbar, and the slice's port buffer
+drove up to 200 um of the band, which broke the slew limit on inner slices
+too (``fab_egr_data`` of slices 2 to 4, up to 0.374 ns). With the stations
+under their pins, the long run along the band lies between the station and
+the spine's own register, on a net that timing repair may buffer.
 
 Repeaters
 ~~~~~~~~~
 
-No repeater is planned on any station-to-slice hop. The floorplan marks every
-fabric net, and the net beyond a lone buffer or inverter, as not to be
-touched, so that timing repair adds none over a slice. After routing, the
-hold repair frees these nets and adds hold buffers beside the stations (top
-route 01). The read data and configuration response hops from the outer
-slices reach a slew of up to 0.447 ns at the stations against the limit of
-0.32 ns, so the next plan must put a repeater on them in the row channel. What the placed top
-holds between the station register and the slice pin:
+Every fabric pin of an outer slice (0, 1, 6 and 7) has one repeater, a
+``BUFx12f_ASAP7_75t_L``, in the row channel beside the pin
+(``flow/hxc_top/repeaters.tcl``). The script finds the outer slices by
+query (a slice with another across a row channel from its fabric edge),
+takes the channel's rows nearest the pin edge, and packs the repeaters in
+pin order within 1 um of each pin. Each is fixed and kept from the repairs.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 64
+=========================  =======  ===================================================
+Pins of one outer slice    Count    What the repeater does
+=========================  =======  ===================================================
+Outputs (read data,        349      takes the slice's port buffer over 2 um at most and
+calendar, notices,                  drives the hop over the inner slice to the station
+credits, response)
+Inputs (command, egress,   348      takes the hop from the station and drives the pin
+request, frame marker)
+=========================  =======  ===================================================
 
-   * - Bus
-     - Cells, all slices
-     - What they are
-   * - Command, egress data, configuration request, frame marker
-     - 88, 2,320, 352, 24
-     - one inverter a bit, because the station's scan flop has only an
-       inverted output. It drives the rest of the hop, and two thirds of the
-       egress inverters are ``INVx13`` or ``CKINVDCx20``. It is placed along
-       the hop, in the row channel for most outer-row bits and in the band
-       for the inner row.
-   * - Reset
-     - 14
-     - the column station's inverter and the buffers that repair put on it
-   * - Read data, calendar, notices, credits, configuration response
-     - 8, 137, 95, 10, 8
-     - the station's synchronous reset gate on each resettable bit (the data
-       bits have none), and 34 buffers that repair put between a gate and
-       its station register. The slice's edge register drives the whole
-       hop.
-
-None of these cells is over a slice. The bus lengths script fails if one is.
+That is 2,788 repeaters in all, in 7 or 8 of the 36 rows of each row channel.
+No repeater stands over a slice, and none is a register, so every
+bank-egress pair keeps its latency. The net between a repeater and its
+station is named ``fab_repeater_<k>_<pin>_hop``. The routed hold repair
+leaves these hops alone (``ROUTE_KEEP_NETS`` in the top's settings) and puts
+its hold cells on the short nets between repeaters and pins: a hold cell at
+the head of a hop drove it with a slew of 0.415 ns (top route 02).
 
 Feedthroughs
 ~~~~~~~~~~~~

@@ -20,8 +20,9 @@ puts "route_eco: before, setup [format %.1f [worst_slack -max]] ps, hold [format
 # reach the fabric nets between stations and slices. Setup repair runs with
 # them kept again, so no repeater goes over a slice.
 set kept {}
+set keep_pattern [expr {[info exists ::env(ROUTE_KEEP_NETS)] ? $::env(ROUTE_KEEP_NETS) : ""}]
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} {
+  if {[$net isDoNotTouch] && ($keep_pattern eq "" || ![string match $keep_pattern [$net getName]])} {
     $net setDoNotTouch 0
     lappend kept $net
   }

@@ -21,7 +21,7 @@ endif
 
 FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/place_slices.tcl $(HERE)/pins.tcl $(HERE)/pdn.tcl \
   $(HERE)/bumps.tcl $(COMMON)/scan_swap.tcl $(SLICE_LEF) $(SLICE_LIB_SLOW)
-PLACE_SCRIPTS = $(HERE)/port_buffers.tcl $(HERE)/stitch.tcl $(HERE)/repair_place.tcl $(COMMON)/scan_stitch.tcl
+PLACE_SCRIPTS = $(HERE)/port_buffers.tcl $(HERE)/repeaters.tcl $(HERE)/stations.tcl $(HERE)/rows.tcl $(HERE)/stitch.tcl $(HERE)/repair_place.tcl $(COMMON)/scan_stitch.tcl
 CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(COMMON)/cts_repair.tcl $(SLICE_LIB_FAST)
 ROUTE_SCRIPTS = $(COMMON)/route_eco.tcl
 FINAL_SCRIPTS = $(HERE)/final_report_rc.tcl $(SLICE_GDS)

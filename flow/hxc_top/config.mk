@@ -60,6 +60,14 @@ export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
 
+# Fabric plan: one repeater on each fabric pin of an outer slice, in the row
+# channel within 1 um of its pin (repeaters.tcl, sourced with the port
+# buffers), and every station register in its band within 2 um of the pin
+# that it serves (stations.tcl, sourced before the chains are stitched)
+export FABRIC_REPEATER       = BUFx12f_ASAP7_75t_L
+export FABRIC_REPEATER_SHIFT = 1.0
+export STATION_SHIFT         = 2.0
+
 # Port buffers, put in by port_buffers.tcl in place of the stock step. Line
 # outputs have 20 ps between the slice and the port at the slow corner,
 # which only the strongest SLVT buffers come near.
@@ -80,6 +88,9 @@ export CLOCK_WIRE_LAYER  = M5
 # nets free, since the station-to-slice skew exceeds what they hold unaided.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/route_eco.tcl
 export ROUTE_HOLD_MARGIN     = 6
+# The hops over the inner slices stay as planned: hold cells go on the short
+# nets between repeaters and pins, where a hold cell can't drive a hop
+export ROUTE_KEEP_NETS       = fab_repeater_*_hop
 
 # Final report. The platform gives M8 and M9 no resistance.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report_rc.tcl

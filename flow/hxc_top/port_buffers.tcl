@@ -77,3 +77,5 @@ dict for {k insts} $members {
   set_dont_touch [lmap inst $insts { $inst getName }]
 }
 puts "port_buffers: [dict size $members] strips of line port buffers, [llength $others] other port buffers"
+
+source [file join [file dirname [info script]] repeaters.tcl]

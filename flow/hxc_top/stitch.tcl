@@ -1,4 +1,5 @@
 # Scan stitching around the kept fabric nets
+source [file join [file dirname [info script]] stations.tcl]
 
 # Free the kept nets while the chains are stitched, because a chain may pass
 # through a station flop whose output net is kept, then keep them again
