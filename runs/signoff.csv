@@ -1,4 +1,21 @@
 name,figure,value
+hxc_slice,bench_cell_fill_pct,95.8
+hxc_slice,bench_cycles,35845
+hxc_slice,bench_egress_gbps,2709.5
+hxc_slice,bench_tdm_latency_cycles,10
+hxc_slice,bench_tdm_latency_spread_cycles,0
+hxc_slice,cell_area_um2,3223.14
+hxc_slice,core_area_um2,6574.95
+hxc_slice,die_area_um2,29507.6
+hxc_slice,excepted_endpoints,0
+hxc_slice,exceptions,4
+hxc_slice,hold_slack_ns,0.004124
+hxc_slice,period_ns,0.74
+hxc_slice,power_mw,95.1676
+hxc_slice,setup_slack_ns,0.021111
+hxc_slice,synth_cells,16855
+hxc_slice,timed_endpoints,18920
+hxc_slice,wire_length_um,372385
 hxc_top,bench_cell_fill_pct,95.8
 hxc_top,bench_cycles,35845
 hxc_top,bench_egress_gbps,2709.5
