@@ -11,7 +11,7 @@ hxc_slice,excepted_endpoints,0
 hxc_slice,exceptions,4
 hxc_slice,hold_slack_ns,0.004124
 hxc_slice,period_ns,0.74
-hxc_slice,power_mw,95.1676
+hxc_slice,power_mw,95.1685
 hxc_slice,setup_slack_ns,0.021111
 hxc_slice,synth_cells,16855
 hxc_slice,timed_endpoints,18920
