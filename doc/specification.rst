@@ -290,11 +290,13 @@ never use, so the partition has no feedthroughs. Stations and repeaters sit
 only in the channels and the spine. One clock cycle carries a bus about 200 um
 of M7 with no repeater over a slice.
 
-As placed, 805 of the 5,584 fabric bits run longer than 200 um (up to 378 um
-from the outer slices, bus lengths 01), because each column's stations share
-one band of the spine. Those hops meet setup in flat timing, but their slew
-at the stations exceeds the limit, so the outer rows need repeaters in the
-row channels (see the bus plan).
+Each station register stands in its band under the slice pin that it serves,
+and every fabric pin of an outer slice has one repeater in the row channel
+beside it, so the longest hop is the crossing of an inner slice and a row
+channel (124 to 136 um), driven by a repeater or by a station flop. The run
+along the band lies between the station and the spine's own register,
+where timing repair may buffer it. The bus plan gives the cells and their
+places.
 
 Spine height
 ~~~~~~~~~~~~

@@ -19,6 +19,8 @@ top_place_03          placement   0         0           not read   not run   -  
 top_route_01          final       -13.5     -555        +5.4 (1)   0 (2)     0      336,410
 signoff_slice_01      sign-off    +38.7     0           +8.1       -         0      29,508 (3)
 signoff_top_01        sign-off    met       0           met        -         (4)    353,567 (3)
+top_route_02 (run 14) final       -2.7      -8          +5.8 (1)   0 (2)     0      336,410
+signoff_slice_02      sign-off    +21.1     0           +4.1       -         0      29,508 (3)
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
 In the first table's row notes: slice_route_01 (1) tracks over the router's
@@ -27,7 +29,8 @@ connection memories moved four M4 tracks down, none after. top_route_01 (1)
 after the routed repair, by its own extraction; (2) no gcell edge short of
 physical tracks. signoff_slice_01 and signoff_top_01 (3) die area; their
 timing is the sign-off command's, with extracted parasitics at SS and FF.
-signoff_top_01 (4) see the record.
+signoff_top_01 (4) see the record. top_route_02 (1) after the routed repair,
+by its own extraction; (2) no gcell edge short of physical tracks.
 
 
 Records
@@ -63,3 +66,10 @@ Records
   timing and skew.
 * ``signoff_slice_01.rst``: the first whole sign-off run on the routed slice.
 * ``signoff_top_01.rst``: the whole sign-off runs on the routed top.
+* ``mutants_02.rst``: the line ports' release window after core reset, which
+  catches mutant 107, and why 102 and 104 survive.
+* ``top_route_02.rst``: pin strips kept clear in the slice, repeaters and
+  stations of the fabric hops, the clock tree trials and the station skew by
+  group.
+* ``signoff_slice_02.rst``: the slice's whole runs on the GDS that the top
+  merges, SIGNOFF PASS.

@@ -119,13 +119,29 @@ Port registers in the slice  680              spread 22 ps
 
 The groups behind clock gates land up to 34 ps late, the small ones worst,
 and the slice's own port registers spread over 22 ps, so even groups on the
-mean would leave about 11 ps of the 20 ps budget. A script that moved each
-station gate's clock input to the tree net whose arrival would bring its
-group onto the slice's port registers was tried on the tree stage and not
-kept: after two passes the worst group offset had only gone from 72 to 63
-ps, because the estimate of a net's arrival at the gate missed by as much as
-it corrected. The skew stays open in ``signoff/pending`` with the figures of
-run 14.
+mean would leave about 11 ps of the 20 ps budget.
+
+A third attempt moved the clock input of each station's gate to another net
+of the tree, chosen so that the group's mean late arrival would meet the
+slice's port registers (the late arrival at the slice's clock pin plus their
+mean latency inside the slice, 230.6 ps at SS, measured on the routed slice).
+It was tried twice on trial B's tree, with the groups' offsets timed again
+after each pass (the second pass of the second choice found no better net):
+
+=====================================  ===================  ==================
+Choice of net                          Worst group offset   After the first
+                                       before               pass
+=====================================  ===================  ==================
+driver's arrival and distance, 80 um   72.3 ps              62.6 ps
+nearest load's arrival, 30 um          56.4 ps              41.8 ps
+=====================================  ===================  ==================
+
+The second choice takes the small groups onto the slice's registers, but no
+net near the gate of a data or egress station arrives early enough to move
+those large groups, which stay up to 42 ps late. It was not kept, and the
+skew stays open in ``signoff/pending`` with the figures of run 14. What
+limits it is the gated groups' depth below their gates against a slice
+whose port registers already spread over most of the budget.
 
 What was not run
 ----------------
