@@ -19,7 +19,7 @@ top_place_03          placement   0         0           not read   not run   -  
 top_route_01          final       -13.5     -555        +5.4 (1)   0 (2)     0      336,410
 signoff_slice_01      sign-off    +38.7     0           +8.1       -         0      29,508 (3)
 signoff_top_01        sign-off    met       0           met        -         (4)    353,567 (3)
-top_route_02 (run 14) final       -2.7      -8          +5.8 (1)   0 (2)     0      336,410
+top_route_02 run 14   final       -2.7      -8          +5.8 (1)   0 (2)     0      336,410
 signoff_slice_02      sign-off    +21.1     0           +4.1       -         0      29,508 (3)
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 

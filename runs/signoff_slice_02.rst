@@ -1,5 +1,5 @@
 Sign-off slice 02: the slice with its pin strips kept clear
-==========================================================
+===========================================================
 
 Two whole runs of ``signoff run signoff/hxc_slice.toml --record`` were made
 on the slice built at commit 92ce3cf, the GDS that the top merges, each from
@@ -25,15 +25,15 @@ that commit and the same layout, ended::
           note: the deck ran on 65 of the die's 324 windows; --seed draws others
     SIGNOFF PASS hxc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-===================  ================  ==================
+===================  =================  ==================
 Figure               Sign-off slice 01  Sign-off slice 02
-===================  ================  ==================
+===================  =================  ==================
 Setup slack, SS      +38.7 ps           +21.1 ps
 Hold slack           +8.1 ps            +4.1 ps
 Power                95.5 mW            95.2 mW
 Cell area            3,303.7 um2        3,223.1 um2
 Wire                 373,740 um         372,380 um
-===================  ================  ==================
+===================  =================  ==================
 
 The slack figures fell with the rebuild that keeps the pin strips clear (see
 the top route 02 record); the placement and tree moved with it. The hold

@@ -66,16 +66,16 @@ which put it in the row channel up to 190 um away. The egress path of slice
 
 Run 14, at SS on the flow's parasitics, by class of path:
 
-===============================  ===========  ==========
-Class                            Setup (ps)   Hold (ps)
-===============================  ===========  ==========
-Line in (ports to slices)        +5.6         +11.9
-Line out (slices to ports)       -2.5         +73.0
-Fabric, inner slices (2, 4, 5)   +218 to +295  +13 to +145
-Fabric, outer slices (0, 7)      +170 to +220  +45 to +169
-Crossbar inputs, outputs         +112, +83    +40, +38
-Scheduler, arbiter               +11, +6      +21, +27
-===============================  ===========  ==========
+===============================  =============  =============
+Class                            Setup (ps)     Hold (ps)
+===============================  =============  =============
+Line in (ports to slices)        +5.6           +11.9
+Line out (slices to ports)       -2.5           +73.0
+Fabric, inner slices (2, 4, 5)   +218 to +295   +13 to +145
+Fabric, outer slices (0, 7)      +170 to +220   +45 to +169
+Crossbar inputs, outputs         +112, +83      +40, +38
+Scheduler, arbiter               +11, +6        +21, +27
+===============================  =============  =============
 
 The line ports now bind. In the views their two directions hold about 3 ps
 between them, because the port delays count from the register nearest the
@@ -138,7 +138,9 @@ nearest load's arrival, 30 um          56.4 ps              41.8 ps
 
 The second choice takes the small groups onto the slice's registers, but no
 net near the gate of a data or egress station arrives early enough to move
-those large groups, which stay up to 42 ps late. It was not kept, and the
+those large groups, which stay up to 42 ps late. A top built through routing
+with the second choice gave 38.9 ps at SS and 29.3 ps at FF (flat), against
+42.1 and 29.2 ps in run 14. It was not kept, and the
 skew stays open in ``signoff/pending`` with the figures of run 14. What
 limits it is the gated groups' depth below their gates against a slice
 whose port registers already spread over most of the budget.
