@@ -85,6 +85,26 @@ both paths takes most of the slice's own line margins (+73.7 ps in, +56.1
 ps out, alone). The flow's report gives -2.67 ps on a line input; it stands
 in ``signoff/pending``.
 
+Flat timing
+-----------
+
+``make flat-timing`` on both netlists, each slice under its instance with the
+slice's parasitics, at the sign-off limits (worst slack, ps):
+
+=====================  =====================  ==============  ==============
+Corner and mode        Commit d84b08e         Run 13          Run 14
+=====================  =====================  ==============  ==============
+SS func, setup / hold  +0.6 / met             -24.0 / -19.1   -3.3 / +5.7
+SS shift, hold         met                    not run         +5.7
+FF func, hold          met                    not run         +4.0
+FF shift, hold         +2.8                   not run         +4.0
+=====================  =====================  ==============  ==============
+
+In run 13 the line outputs missed setup and the line inputs hold at SS; in
+run 14, with the tree built without regard to timing, only the line outputs
+of slices 3 and 5 miss, by up to 3.3 ps (36 ends). Hold inside the slices
+meets flat at both corners with the slice's own 6 ps repair margin.
+
 Clock tree and port skew
 ------------------------
 
