@@ -21,6 +21,7 @@ signoff_slice_01      sign-off    +38.7     0           +8.1       -         0  
 signoff_top_01        sign-off    met       0           met        -         (4)    353,567 (3)
 top_route_02 run 14   final       -2.7      -8          +5.8 (1)   0 (2)     0      336,410
 signoff_slice_02      sign-off    +21.1     0           +4.1       -         0      29,508 (3)
+signoff_top_02        sign-off    +2.7      0           +2.8       -         0      353,567 (3)
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
 In the first table's row notes: slice_route_01 (1) tracks over the router's
@@ -73,3 +74,5 @@ Records
   group.
 * ``signoff_slice_02.rst``: the slice's whole runs on the GDS that the top
   merges, SIGNOFF PASS.
+* ``signoff_top_02.rst``: the top's whole run on the repeated fabric and
+  the signed-off slice, every group but static IR drop passing.

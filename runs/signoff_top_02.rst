@@ -25,15 +25,20 @@ The run, check by check::
           fail drop/VDD: 4.7027 % (at most 2.5), 32.9 mV at g_slice[0].u_slice (146.379, 551.456)
           fail drop/VSS: 4.69 % (at most 2.5), 32.8 mV at g_slice[7].u_slice (421.053, 72.136)
     PASS  routing, clocks, exceptions, constrained, sdc
+    PASS  drc          3 of 3 items passed
+          note: the deck ran on 719 of the die's 3591 windows; --seed draws others
+    PASS  levels       1 of 1 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  faults       1 of 1 items passed
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL hxc_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, record
 
-The run was stopped at the end of the session while its DRC went on, after
-363 of its 719 windows, so ``drc``, ``levels``, ``goals`` and ``record`` have
-no verdict and no figure was written to ``runs/signoff.csv``. The window
-reports written by then hold no marker of M4.S.2 or M5.S.2, the two rules
-that failed at slice pins in run 02; that is read from the deck's own window
-files and is no verdict of the check. The slice's passing run was stored
-where ``levels`` looks for it (``build/signoff/hxc_slice``) only during this
-run, so the next whole run is the first to judge ``levels`` with it.
+The run took 2 hours 32 minutes, most of it in DRC.
+Its figures (also in ``runs/signoff.csv``): setup slack +2.7 ps and hold
+slack +2.8 ps on the slice views, 790.2 mW with the slices, 2,055,900 um of
+wire, 63,956 timed endpoints, 23 exceptions. The slice's passing run was
+stored where ``levels`` reads it (``build/signoff/hxc_slice``) while this run
+went on, before the check ran.
 
 What changed against sign-off top 01
 ------------------------------------
@@ -46,10 +51,10 @@ electrical                 74 pins over the slew limit;     pass
                            2 reset ports unbuffered
 crossings                  scan inputs of the slices        pass
 constrained, exceptions    read a file changed in the run   pass
-levels                     slice GDS not judged by its own  not judged
+levels                     slice GDS not judged by its own  pass
                            run
 ir                         pass, with no slice power        4.70% (fail)
-drc                        10 M4/M5 spacing markers         not finished
+drc                        10 M4/M5 spacing markers         pass (0 markers in judged rules)
 =========================  ===============================  ==============================
 
 IR drop
@@ -82,4 +87,5 @@ slice's centre meets the grid through the slice's own M6 pin straps, so the
 next trial is more M6-to-M7 cuts there and a second M8/M9 strap pair over
 each slice's centre, judged the same way.
 
-Not run: a second DRC draw (``--seed``) on the top.
+Not run: a second DRC draw (``--seed``) on the top, whose first draw judged
+719 of the die's 3,591 windows.
