@@ -321,6 +321,28 @@ bumps at 50 um pitch for each rail. Each bump is a 16 um pad, modelled as
 sources spread under it. The grid joins each slice's M6 supply pins through
 M7.
 
+The top's drop analysis takes each slice as one instance and feeds its current
+into the middle of each of its twenty M6 supply pins of a rail, about 6.8 mA a
+pin, so the drop there depends on how far the nearest M7 strap of the rail
+stands from the slice's centre line and how far the rail's bumps stand from
+that line. The grid is laid out for that:
+
+* The M7 pairs run at 10.99 um, a whole step count between the two slice
+  columns' centre lines, VSS first, with one pair just west of each column's
+  centre line and a second pair just east of it only there. Each rail then
+  has a strap 0.37 um and another 1.10 um from the middle of every M6 supply
+  pin of the slices. With the first grid (pairs every 10.83 um from the edge
+  strips) the nearest strap stood 1.6 to 2.3 um away, and each M6 pin carried
+  its current that far at 1.3 ohm/um.
+* The bump columns of each rail stand a quarter pitch (12.5 um) from the
+  slices' centre lines, VDD to the west and VSS to the east, so that every
+  slice draws both rails over the same length of M8. Centred on the die, the
+  array put one rail's column on the centre line of one column of slices and
+  25 um from the other's.
+
+The trial analyses behind these choices, from the whole top run's drop of
+4.70% down to 2.35%, are in the run records (top IR drop).
+
 Budgets
 -------
 

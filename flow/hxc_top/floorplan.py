@@ -23,6 +23,7 @@ BUMP_PAD_UM = 16.0
 # Strap pair pitches near the kit's stock grid: M5 and M7 vertical, M6 horizontal
 M5_PITCH_UM = 5.4
 M6_PITCH_UM = 10.8
+M7_PITCH_UM = 10.8
 
 # Slice k: row from the top, column and orientation
 SLICE_SLOTS = {
@@ -107,9 +108,9 @@ def derive(slice_w, slice_h, site_w, row_h):
     west_strip = [0.0, lower_outer_y, west_x, core_y1]
     east_strip = [east_x + slice_w, lower_outer_y, die_w, core_y1]
 
-    # M5 and M7 pairs fall on the centres of both edge strips and, by an even
-    # step count, of the column channel; M6 pairs fall on the centres of both
-    # row channels. Without them the rows there would hang on M2 rails alone.
+    # M5 pairs fall on the centres of both edge strips and, by an even step
+    # count, of the column channel; M6 pairs fall on the centres of both row
+    # channels. Without them the rows there would hang on M2 rails alone.
     west_centre = (west_strip[0] + west_strip[2]) / 2
     east_centre = (east_strip[0] + east_strip[2]) / 2
     m5_steps = 2 * round((east_centre - west_centre) / (2 * M5_PITCH_UM))
@@ -119,13 +120,25 @@ def derive(slice_w, slice_h, site_w, row_h):
     m6_steps = round((upper_centre - lower_centre) / M6_PITCH_UM)
     m6_pitch = (upper_centre - lower_centre) / m6_steps
 
-    # Bumps: each rail at 50 um, the two rails offset by half a pitch both ways
+    # M7 pairs fall on the centre lines of both slice columns, by a whole step
+    # count between them. The drop analysis feeds each slice's current into
+    # the middle of each of its M6 supply pins, so straps of both rails there
+    # take that current down from M8 with the least M6 between.
+    west_slice_centre = west_x + slice_w / 2
+    east_slice_centre = east_x + slice_w / 2
+    m7_steps = round((east_slice_centre - west_slice_centre) / M7_PITCH_UM)
+    m7_pitch = (east_slice_centre - west_slice_centre) / m7_steps
+
+    # Bumps: each rail at 50 um, the two rails offset by half a pitch both
+    # ways. The columns of each rail stand a quarter pitch from the slices'
+    # centre lines, west of them for VDD and east for VSS, so that both rails
+    # carry the same distance on M8 to the slices of both columns.
     half = BUMP_PAD_UM / 2
-    columns = int((die_w - BUMP_PAD_UM - BUMP_PITCH_UM / 2) // BUMP_PITCH_UM) + 1
+    bump_x0 = west_slice_centre - BUMP_PITCH_UM / 4
+    bump_x0 -= math.floor((bump_x0 - half) / BUMP_PITCH_UM) * BUMP_PITCH_UM
+    columns = int((die_w - half - BUMP_PITCH_UM / 2 - bump_x0) // BUMP_PITCH_UM) + 1
     rows = int((die_h - BUMP_PAD_UM - BUMP_PITCH_UM / 2) // BUMP_PITCH_UM) + 1
-    span_x = (columns - 1) * BUMP_PITCH_UM + BUMP_PITCH_UM / 2
     span_y = (rows - 1) * BUMP_PITCH_UM + BUMP_PITCH_UM / 2
-    bump_x0 = (die_w - span_x) / 2
     bump_y0 = (die_h - span_y) / 2
     bumps = {"VDD": [], "VSS": []}
     for i in range(columns):
@@ -158,8 +171,9 @@ def derive(slice_w, slice_h, site_w, row_h):
             "m5_centre": round(west_centre, 4),
             "m6_pitch": round(m6_pitch, 4),
             "m6_centre": round(lower_centre, 4),
-            "m7_pitch": round(2 * m5_pitch, 4),
-            "m7_centre": round(west_centre, 4),
+            "m7_pitch": round(m7_pitch, 4),
+            "m7_centre": round(west_slice_centre, 4),
+            "m7_column_pitch": round(east_slice_centre - west_slice_centre, 4),
         },
         "bump_pad": BUMP_PAD_UM,
         "bumps": bumps,

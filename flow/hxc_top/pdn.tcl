@@ -24,14 +24,27 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Place M5 and M7 pairs on the edge strips and the column channel, M6 pairs on
+# Place M5 pairs on the edge strips and the column channel and M6 pairs on
 # the row channels, so that no short row hangs on M2 alone.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $grid_m5_pitch \
   -offset [pair_offset $grid_m5_centre $core_x0 0.12 0.072 $grid_m5_pitch]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_m6_pitch \
   -offset [pair_offset $grid_m6_centre $core_y0 0.288 0.096 $grid_m6_pitch]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch $grid_m7_pitch \
-  -offset [pair_offset $grid_m7_centre $core_x0 0.544 0.192 $grid_m7_pitch]
+
+# M7 pairs, VSS first, at the grid's pitch with one pair just west of each
+# slice column's centre line, and a second pair just east of it only there:
+# VSS, VDD, VSS, VDD, 0.192 um apart, so that each rail has a strap within
+# 0.37 um of the middle of every M6 supply pin of the slices, and another
+# within 1.11 um.
+set m7_width 0.544
+set m7_spacing 0.192
+set m7_step [expr { $m7_width + $m7_spacing }]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $grid_m7_pitch \
+  -starts_with GROUND \
+  -offset [pair_offset [expr { $grid_m7_centre - $m7_step }] $core_x0 $m7_width $m7_spacing $grid_m7_pitch]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $grid_m7_column_pitch \
+  -starts_with GROUND -number_of_straps 2 \
+  -offset [pair_offset [expr { $grid_m7_centre + $m7_step }] $core_x0 $m7_width $m7_spacing $grid_m7_column_pitch]
 
 # Centre an M8 and an M9 strap of each rail under every bump. They run to
 # the die edge, because the pads of the outer bumps come within a few um of
