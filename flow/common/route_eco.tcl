@@ -4,7 +4,6 @@
 # without repeaters, and runs on estimated wires. Time the routed wires at
 # both corners and repair hold again before the fill.
 set ::clock_tree_built 1
-source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires for every corner
@@ -14,6 +13,13 @@ write_spef $eco_spef
 foreach corner [sta::corners] {
   read_spef -corner [$corner name] $eco_spef
 }
+
+# Read the constraints again on the extracted wires. The port delays count
+# from the register nearest the mean clock arrival, which is picked when the
+# constraints are read: read before the extraction, they counted from another
+# register than sign-off picks, up to 11 ps apart at the line inputs.
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
 puts "route_eco: before, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Free the nets kept without repeaters for hold repair alone, so that it may
