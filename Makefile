@@ -153,13 +153,15 @@ own-checks: top
 	$(MAKE) check-floorplan-final check-vt flat-timing port-skew scan-shift equiv coverage latency-table
 
 # Every level from its sources to GDS and views, then the whole sign-off of
-# each level, one after the other, and the project's own checks. A failing
+# each level, one after the other, and the project's own checks.
+# SIGNOFF_RUN_ARGS=--record renews runs/signoff.csv after a change that
+# moves the figures. A failing
 # check does not stop the rest; the last line gives the count.
 signoff: views
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || failed=$$((failed + 1)); \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RUN_ARGS) --out build/signoff/$$level || failed=$$((failed + 1)); \
 	done; \
 	$(MAKE) -k own-checks || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 3 steps failed"; test $$failed = 0
