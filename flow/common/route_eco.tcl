@@ -41,7 +41,10 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 foreach net $kept {
   $net setDoNotTouch 1
 }
-repair_timing -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+repair_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+if {[info exists ::env(ROUTE_PORTS_TCL)]} {
+  source $::env(ROUTE_PORTS_TCL)
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -80,7 +80,15 @@ export PORT_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_SL
 # timing repair waits for the tree, so that the port budgets count from it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(FLOW_COMMON_DIR)/output_buffers.tcl
-export POST_CTS_TCL = $(FLOW_COMMON_DIR)/cts_repair.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/balance_slices.tcl
+# The tree builder does not balance the slices' clock pins against each
+# other: balance_slices.tcl brings each within 3 ps of their median where a
+# driver size or delay cell on its own leaf net can, before the repair.
+export SLICE_MACRO           = hxc_slice
+export SLICE_CLOCK_PIN       = clk_core
+export SLICE_CLOCK_TOLERANCE = 3
+export SLICE_CLOCK_CELLS     = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+  BUFx12f_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 6
 export CLOCK_WIRE_LAYER  = M5
 
@@ -88,6 +96,15 @@ export CLOCK_WIRE_LAYER  = M5
 # nets free, since the station-to-slice skew exceeds what they hold unaided.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/route_eco.tcl
 export ROUTE_HOLD_MARGIN     = 6
+# Sign-off picks the register that the port delays count from in each corner
+# alone, and this two-corner repair picks one for both, up to 3 ps off at the
+# line inputs: repair setup to a margin that covers it
+export ROUTE_SETUP_MARGIN    = 5
+# Line inputs trade hold cells and port buffer sizes between the corners
+export ROUTE_PORTS_TCL       = $(TOP_FLOW_DIR)/line_inputs.tcl
+export LINE_INPUT_PORTS      = ing* egr*
+export LINE_INPUT_BUFFERS    = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL \
+  BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 # The hops over the inner slices stay as planned: hold cells go on the short
 # nets between repeaters and pins, where a hold cell can't drive a hop
 export ROUTE_KEEP_NETS       = fab_repeater_*_hop
