@@ -140,6 +140,16 @@ Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind one wrapper, with the test
 enable tied to ``test_mode``. They gate the wide data registers on their valid
 bits. The SRAM clock pins hang on the register tree.
 
+At the top, the tree builder balances each slice's clock pin against the
+spine's registers by the insertion delay of the slice's timing view, but not
+the slices against each other, and one built tree brought their pins 34 ps
+apart at SS. The line ports of every slice count from the spine's register
+nearest the mean clock arrival, so a slice clocked early loses setup margin
+on its line inputs and one clocked late loses hold margin. After the tree,
+each slice pin more than 3 ps from the slices' median gets a driver of
+another size on its own leaf net, or a delay buffer after it, the one that
+brings it nearest the median, before timing repair (top IR drop record).
+
 Resets
 ------
 
@@ -322,8 +332,8 @@ sources spread under it. The grid joins each slice's M6 supply pins through
 M7.
 
 The top's drop analysis takes each slice as one instance and feeds its current
-into the middle of each of its twenty M6 supply pins of a rail, about 6.8 mA a
-pin, so the drop there depends on how far the nearest M7 strap of the rail
+into the middle of each of its nineteen M6 supply pins of a rail, about 7.2 mA
+a pin, so the drop there depends on how far the nearest M7 strap of the rail
 stands from the slice's centre line and how far the rail's bumps stand from
 that line. The grid is laid out for that:
 
@@ -334,11 +344,11 @@ that line. The grid is laid out for that:
   pin of the slices. With the first grid (pairs every 10.83 um from the edge
   strips) the nearest strap stood 1.6 to 2.3 um away, and each M6 pin carried
   its current that far at 1.3 ohm/um.
-* The bump columns of each rail stand a quarter pitch (12.5 um) from the
-  slices' centre lines, VDD to the west and VSS to the east, so that every
-  slice draws both rails over the same length of M8. Centred on the die, the
-  array put one rail's column on the centre line of one column of slices and
-  25 um from the other's.
+* The bump columns of each rail stand about a quarter pitch (12.1 to 12.9
+  um) from the slices' centre lines, so that every slice draws both rails
+  over about the same length of M8. Centred on the die, the array put one
+  rail's column on the centre line of one column of slices and 25 um from
+  the other's.
 
 The trial analyses behind these choices, from the whole top run's drop of
 4.70% down to 2.35%, are in the run records (top IR drop).

@@ -130,9 +130,9 @@ def derive(slice_w, slice_h, site_w, row_h):
     m7_pitch = (east_slice_centre - west_slice_centre) / m7_steps
 
     # Bumps: each rail at 50 um, the two rails offset by half a pitch both
-    # ways. The columns of each rail stand a quarter pitch from the slices'
-    # centre lines, west of them for VDD and east for VSS, so that both rails
-    # carry the same distance on M8 to the slices of both columns.
+    # ways. The VDD columns stand a quarter pitch west of the west slices'
+    # centre line, so that every column of either rail stands 12.1 to 12.9 um
+    # from the centre line of the slices that it feeds.
     half = BUMP_PAD_UM / 2
     bump_x0 = west_slice_centre - BUMP_PITCH_UM / 4
     bump_x0 -= math.floor((bump_x0 - half) / BUMP_PITCH_UM) * BUMP_PITCH_UM

@@ -46,7 +46,8 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch 
   -starts_with GROUND -number_of_straps 2 \
   -offset [pair_offset [expr { $grid_m7_centre + $m7_step }] $core_x0 $m7_width $m7_spacing $grid_m7_column_pitch]
 
-# Centre an M8 and an M9 strap of each rail under every bump. They run to
+# Centre an M8 and an M9 VDD strap under every VDD bump, which puts every
+# VSS bump over a VDD strap between two pairs of VSS straps. They run to
 # the die edge, because the pads of the outer bumps come within a few um of
 # it, where straps that end at the core would miss part of the pad.
 set bump_x [lindex $bumps_VDD 0 0]
