@@ -22,6 +22,9 @@ signoff_top_01        sign-off    met       0           met        -         (4)
 top_route_02 run 14   final       -2.7      -8          +5.8 (1)   0 (2)     0      336,410
 signoff_slice_02      sign-off    +21.1     0           +4.1       -         0      29,508 (3)
 signoff_top_02        sign-off    +2.7      0           +2.8       -         0      353,567 (3)
+top_ir_01 run 21      final       +5.5      0           -1.75 (1)  0 (2)     0      336,410
+signoff_slice_03      sign-off    +21.1     0           +4.1       -         0      29,508 (3)
+signoff_top_03        sign-off    -10.2     -15         -3.9       -         0      353,567 (3)
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
 In the first table's row notes: slice_route_01 (1) tracks over the router's
@@ -31,7 +34,11 @@ after the routed repair, by its own extraction; (2) no gcell edge short of
 physical tracks. signoff_slice_01 and signoff_top_01 (3) die area; their
 timing is the sign-off command's, with extracted parasitics at SS and FF.
 signoff_top_01 (4) see the record. top_route_02 (1) after the routed repair,
-by its own extraction; (2) no gcell edge short of physical tracks.
+by its own extraction; (2) no gcell edge short of physical tracks. top_ir_01 run 21
+(1) hold by sign-off's ``--only slack`` on the same top, whose setup there
+is +2.1 ps; (2) no gcell edge short of physical tracks. signoff_slice_03 and
+signoff_top_03 are the two whole runs of ``make signoff`` from a clean
+checkout (record sign-off 03), on commit bf61b21, before run 21's steps.
 
 
 Records
@@ -76,3 +83,8 @@ Records
   merges, SIGNOFF PASS.
 * ``signoff_top_02.rst``: the top's whole run on the repeated fabric and
   the signed-off slice, every group but static IR drop passing.
+* ``signoff_03.rst``: ``make signoff`` from a clean checkout, the slice
+  signed off and the top open on three line-input endpoints.
+* ``top_ir_01.rst``: where the drop analysis feeds the slices' current, the
+  grid trials that brought the top's drop from 4.70% to 2.35%, and the
+  three attempts on the line ports' slack (flow runs 15 to 21).

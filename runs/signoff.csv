@@ -21,16 +21,16 @@ hxc_top,bench_cycles,35845
 hxc_top,bench_egress_gbps,2709.5
 hxc_top,bench_tdm_latency_cycles,10
 hxc_top,bench_tdm_latency_spread_cycles,0
-hxc_top,cell_area_um2,12969.5
+hxc_top,cell_area_um2,13402.5
 hxc_top,core_area_um2,336410
 hxc_top,die_area_um2,353567
 hxc_top,excepted_endpoints,1247
 hxc_top,exceptions,23
-hxc_top,hold_slack_ns,0.00277
+hxc_top,hold_slack_ns,-0.003922
 hxc_top,max_delays_ns,12.74
 hxc_top,period_ns,0.74
-hxc_top,power_mw,790.237
-hxc_top,setup_slack_ns,0.002696
+hxc_top,power_mw,789.723
+hxc_top,setup_slack_ns,-0.010197
 hxc_top,synth_cells,37888
 hxc_top,timed_endpoints,63956
-hxc_top,wire_length_um,2.05589e+06
+hxc_top,wire_length_um,2.02487e+06

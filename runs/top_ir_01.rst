@@ -8,9 +8,9 @@ Whole top run 05 (record: whole sign-off runs on the top, second set) failed
 ``ir`` with 4.70% on VDD and 4.69% on VSS against the top's 2.5%, with the
 worst node at each slice. Its current file shows where the current goes:
 the analysis takes each slice as one instance and feeds its 95.17 mW into the
-middle of each of the slice's twenty M6 supply pins of the rail, about 6.8 mA
-a pin. The earlier record said one node at the slice's centre; the current
-file shows twenty, one on each pin, all on the slice's centre line.
+middle of each of the slice's nineteen M6 supply pins of the rail, about 7.2
+mA a pin. The earlier record said one node at the slice's centre; the current
+file shows nineteen, one on each pin, all on the slice's centre line.
 
 From there each pin's current runs along the M6 pin (0.288 um wide, 0.38 ohm
 a square, 1.3 ohm/um) to the nearest M7 strap of its rail, then up through
@@ -53,7 +53,7 @@ e2     e1, bump columns a quarter pitch from the centre    18.4 (2.63%)    18.3 
 e4     e1, M8 and M9 straps 0.496 um wide, 0.04 apart      16.9 (2.42%)    17.3 (2.47%)
 e5     e2 and e6                                           16.3 (2.33%)    15.8 (2.25%)
 e7     e5, M8 and M9 straps 0.496 um wide, 0.12 apart      13.9 (1.98%)    not run
-e9     the committed grid script and floorplan (as e5)     16.5 (2.35%)    see below
+e9     the committed grid script and floorplan (as e5)     16.5 (2.35%)    15.9 (2.27%)
 =====  ==================================================  ==============  ==============
 
 Read from the trials:
@@ -78,8 +78,9 @@ Kept
 The floorplan generator now puts the M7 pairs at a whole step count (25
 steps, 10.99 um) between the two slice columns' centre lines, VSS first,
 with a pair just west of each centre line and a second pair just east of it
-in both columns only, and the bump columns of each rail a quarter pitch from
-the centre lines (VDD to the west, VSS to the east). The specification's
+in both columns only, and the VDD bump columns a quarter pitch west of the
+west slices' centre line, which puts every column of either rail 12.1 to 12.9
+um from the centre line of the slices that it feeds. The specification's
 Power section gives the reasons. Trial e9 runs exactly the committed scripts.
 
 The top rebuilt on this grid
@@ -134,9 +135,106 @@ Slice  Clock pin  Setup (SS)  Clock pin     Hold (FF)
 7      410.2      +4.7        208.7         +8.8
 =====  =========  ==========  ============  ===========
 
-Every slice has room on ``ing_valid`` for both checks, so the miss is where
-the tree puts each slice's clock pin, not the budget. Not fixed yet: the
-next step balances the slices' clock pins among themselves after the tree
-(the tree builder balances each against the spine's registers, not against
-each other), and lets the routed hold repair take the data pins that this
-moves.
+Every slice but one has room on ``ing_valid`` for both checks, so the miss
+is mostly where the tree puts each slice's clock pin, not the budget.
+
+Slice clock pins balanced
+-------------------------
+
+A step after the tree (``flow/hxc_top/balance_slices.tcl``) brings each
+slice's clock pin within 3 ps of the slices' median where a driver of
+another size on its own leaf net, or one delay buffer after it, can (flow
+run 17, by the tree step's estimates at SS):
+
+=====  ============  ===========================  ============
+Slice  Before (ps)   Change                       After (ps)
+=====  ============  ===========================  ============
+0      444.1         none                         441.9
+1      449.1         none                         449.1
+2      424.6         INVx8 made INVx3             437.0
+3      426.4         BUFx12f added                443.6
+4      433.4         INVx4 made INVx2             444.6
+5      439.8         none                         440.7
+6      453.2         INVx6 made INVx8             452.4
+7      460.7         INVx4 made INVx8             456.2
+=====  ============  ===========================  ============
+
+The spread fell from 36 to 19 ps. Slice 2 stays 5 ps early, since the
+fastest delay buffer would put it 15 ps late. With it, the flow's final
+report gives WNS -0.89 ps, and ``--only slack,electrical``:
+
+===============  ==============  ==============  =================================
+Check            Run 16          Run 17          Worst path in run 17
+===============  ==============  ==============  =================================
+setup func SS    -10.2 ps (2)    -2.5 ps (25)    ing7_data[153] to slice 7
+hold func FF     -3.9 ps (1)     -3.8 ps (1)     ing6_valid to slice 6
+electrical       pass            pass
+===============  ==============  ==============  =================================
+
+The worst setup path now carries a BUFx2 and an HB2xp67 ahead of its port
+buffer (79 ps at SS) and has 20 ps of hold slack at FF by sign-off's
+analysis (31 ps by the flow's), so the hold repair put far more delay on it
+than hold needs. The routed setup repair saw +0.2 ps there and, working to
+a margin of 0, left it. A margin of 5 ps (run 18) changed 10 cells and left
+the same path, since the repair takes no hold cell off.
+
+Line inputs after the routed repair
+-----------------------------------
+
+A step after the routed repairs (``flow/hxc_top/line_inputs.tcl``) goes
+over every line input. Where setup is short of its 5 ps margin it takes hold
+cells off, the slowest first, while hold keeps its 6 ps margin, and where
+either is still short it tries the port buffer in other sizes and threshold
+voltages, keeping the one with the best worse margin. The first version
+also took off the cell that drives the slice pin, which left an HB1xp67 on
+that wire (146 ps, run 19, WNS -76 ps); the cell before the slice pin now
+stays.
+
+Run 20: 140 hold cells taken off and two port buffers made LVT
+(``ing6_valid``, ``ing7_valid``). The flow's final report gives WNS 0 (worst
++5.3 ps), and ``--only slack,electrical``:
+
+===============  ==============  ==============  =================================
+Check            Run 18          Run 20          Worst path in run 20
+===============  ==============  ==============  =================================
+setup func SS    -2.5 ps (20)    -0.7 ps (2)     ing0_valid to slice 0
+hold func FF     -3.8 ps (1)     -1.8 ps (1)     ing6_valid to slice 6
+electrical       pass            pass
+===============  ==============  ==============  =================================
+
+``ing6_valid`` has no room for both checks by sign-off's analysis: with its
+setup slack at SS and its hold miss at FF, a delay that mends hold at FF
+costs about twice as much at SS. It needs slice 6's clock pin earlier, and
+the balancing step has no stronger driver for it (slice 6 and 7 are the
+latest pins). The flow's own analysis, with both corners in one session,
+counts the port delays from one register for both corners, where sign-off
+picks one in each corner alone; the two readings differ by about 2.6 ps on
+these paths, both ways against sign-off.
+
+Run 21 (the committed flow, built from its floorplan) also lets the port
+buffer change where setup alone is short: eight port buffers changed, among
+them ``ing0_valid`` to BUFx3 SLVT. The flow's final report gives WNS 0
+(worst +5.5 ps), and ``--only slack,electrical``:
+
+===============  ==============  ==============  =================================
+Check            Run 20          Run 21          Worst path in run 21
+===============  ==============  ==============  =================================
+setup func SS    -0.7 ps (2)     +2.1 ps         met
+hold func FF     -1.8 ps (1)     -1.75 ps (1)    ing6_valid to slice 6
+hold shift FF    -1.8 ps (1)     -1.75 ps (1)    the same path
+electrical       pass            pass
+===============  ==============  ==============  =================================
+
+Three attempts on the top's line-port slack are recorded here (the routed
+repair's reference register, the slices' clock pins, the line-input step),
+with -10.2 ps setup and -3.9 ps hold before them and -1.75 ps hold on one
+endpoint after. ``ing6_valid`` stays open in the pending list. What would
+close it: more hold margin on ``ing_valid`` inside the slice (its logic after
+the pin), or a clock pin for slice 6 that arrives earlier at FF than the
+tree gives it.
+
+Station to slice port register skew on run 21 (``make port-skew``), against
+20 ps: 45.5 to 60.6 ps at SS on every slice and up to 24.4 ps at FF on
+slices 2 and 5; run 14 gave 42.1 and 29.2 ps. The growth came with the new
+grid's tree and the balanced slice pins together, and was not split between
+them.
