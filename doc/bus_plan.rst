@@ -80,9 +80,10 @@ M8-M9  -           supply only
 
 Top signals route on M2 to M7 (M1 holds only cell pins). The slice blocks M1
 to M5 over its whole outline and two thirds of M6, and never uses M7. Over
-one inner slice M7 has 4,104 tracks, of which the 48 supply straps cover
-about 460, which leaves about 3,650 for the outer slice's 698 fabric wires
-and its 19 other south-edge pins.
+one inner slice M7 has 4,104 tracks, of which the 49 supply straps cover
+about 470 (the grid puts two pairs on the slice's centre line, see the
+specification's Power section), which leaves about 3,630 for the outer
+slice's 698 fabric wires and its 19 other south-edge pins.
 
 The buses
 ---------

@@ -1,0 +1,436 @@
+Integration notes
+=================
+
+Forssa-HXC reaches the chip as one hardened block, ``hxc_top``, of 567.378 x
+623.160 um in ASAP7. Inside it, eight copies of the hardened partition
+``hxc_slice`` (262.710 x 112.320 um) stand in two columns, two rows above and
+two below a 120 um spine. You place ``hxc_top`` between eight framers that
+abut its west and east edges, connect its AHB-Lite port to the system fabric,
+and join its M8 and M9 straps to the chip's bumps. The block is not signed
+off yet, and its open items are listed at the end of this page.
+
+Views
+-----
+
+``make views`` builds both levels and copies their hand-off views into
+``build/views/hxc_slice/`` and ``build/views/hxc_top/``. You need the top's
+views to place and time the block, and the slice's only to time or check the
+top flat.
+
+==============  ==============================================  =====================================
+View            File                                            Read by
+==============  ==============================================  =====================================
+GDS             ``<level>.gds`` (the top's holds the slices)    the chip's GDS merge, DRC and LVS
+LEF abstract    ``<level>.lef``                                 the placer's and the router's LEF
+                                                                reader at the level above
+Liberty         ``<level>_slow.lib``, ``_typ``, ``_fast``       the timer at the level above
+Netlist         ``<level>.v``                                   flat timing, equivalence, simulation
+Parasitics      ``<level>.spef``                                flat timing
+Constraints     ``<level>.sdc``, the flow's after the tree      reference only
+==============  ==============================================  =====================================
+
+The abstract and the Liberty views are written from the routed database with
+its parasitics and clock tree. Each Liberty view comes from a session with only
+its corner's libraries loaded, because with several corners loaded the fast
+view takes the slow corner's clock-to-output delays and hides hold misses at
+the level above. The views' constraints have no driving cells, which the
+timing model would add to every arc, and leave ``scan_en`` and ``test_mode``
+free to keep the scan arcs. The slice's views hold setup and hold checks at every input but
+``fab_egr_sof``, which no logic reads, clock-to-output arcs, the clock's
+insertion delay and no combinational arc. Their source latency is zero.
+
+The SDC in the views folder is the functional mode in the layout's variant.
+For timing, use the constraints of both modes that sign-off reads,
+``constraints/hxc_top.func.sdc`` and ``constraints/hxc_top.shift.sdc``. They
+source the sign-off command's SDC procedures, whose ``at_mean_arrival`` refers
+each port delay to the register nearest the mean arrival of its clock, so you
+need that installation, or a procedure of the same effect, to read them.
+
+Sign-off top 02 timed the top on the slice's views. No run record covers
+``make views`` yet. Note that the top's flow gives the slice's views to its
+slow and fast corners only, so a typical view of the top written as it stands
+would lack the slices' timing.
+
+=========  =================  ============================================================
+Corner     Conditions         Use
+=========  =================  ============================================================
+slow       SS, 0.63 V, 100 C  setup and hold with maximum RC, the 1.35 GHz target's corner
+typical    TT, 0.70 V, 25 C   setup and hold with nominal RC
+fast       FF, 0.77 V, 0 C    setup and hold with minimum RC
+=========  =================  ============================================================
+
+Pins
+----
+
+Every signal port of the top is an M4 pin on the west or east die edge, and
+the line ports of slice k lie beside slice k, each at the height of its slice
+pin (within 0.024 um). Counts and heights (from the south edge) are the routed
+top's DEF.
+
+=====  ==========================================================  =====  ==============
+Edge   Ports                                                       Pins   Place (um)
+=====  ==========================================================  =====  ==============
+West   slice 0 line ports (``egr0_*`` below ``ing0_*``), slice 2   1,040  496.8 to 523.0,
+                                                                          372.6 to 398.8
+West   slice 4 line ports (``ing4_*`` below ``egr4_*``), slice 6   1,040  224.4 to 250.6,
+                                                                          100.2 to 126.4
+West   ``ahb_*``                                                   106    304.6 to 344.9
+West   ``clk_core``, ``clk_ahb``, ``rst_core_n``, ``rst_ahb_n``,   6      302.3 to 304.2
+       ``scan_en``, ``test_mode``
+West   ``scan_in``, ``scan_out``                                   160    265.5 to 369.5
+East   line ports of slices 1, 3, 5 and 7, beside their slices     2,080  as on the west
+=====  ==========================================================  =====  ==============
+
+That is 2,352 signal pins on the west edge and 2,080 on the east, 4,432 in
+all. Each slice has 260 ingress pins (``ing<k>_data`` 256, ``valid``,
+``ready``, ``sof``, ``frame``) and 260 egress pins (``egr<k>_data`` 256,
+``valid``, ``sof``, ``err``, ``credit``). The slices stand at x = 15.012 um
+(west) and 289.656 um (east), oriented as ``floorplan.json`` in
+``build/hxc_top/floorplan/`` gives (the DEF names the same orientations N, FN,
+FS and S):
+
+=====  ==================  ===========  =========  ===========  ==============================
+Slice  Row                 Orientation  Line edge  Fabric edge  Pin order against the drawing
+=====  ==================  ===========  =========  ===========  ==============================
+0, 2   upper outer, inner  R0           west       south        as drawn
+1, 3   upper outer, inner  MY           east       south        fabric pins run east to west
+4, 6   lower inner, outer  MX           west       north        line pins run top to bottom
+5, 7   lower inner, outer  R180         east       north        both orders reversed
+=====  ==================  ===========  =========  ===========  ==============================
+
+Mirroring changes only the direction in which the pins are counted. Every pin
+keeps its distance from the line edge and from the fabric edge, so each
+slice's line pins face the die edge beside it and its other pins face the
+spine. The slice's own pins, drawn unmirrored, are on two edges (the bus plan,
+Where the buses run, lists the fabric pins in order):
+
+=======  =====  ====  ==============================================================
+Edge     Layer  Pins  Ports and place (um)
+=======  =====  ====  ==============================================================
+West     M4     520   ``egr_*`` 1.06 to 14.11 and ``ing_*`` 14.16 to 27.26 from the
+                      south corner, 0.048 um apart
+South    M5     717   ``fab_*`` 3.1 to 225.5 from the line edge, with ``clk_core``
+                      at 121.6 and ``rst_core_n``, ``scan_en`` and ``test_mode``
+                      at 138.3 to 141.1, then ``scan_*`` 231.3 to 246.0
+=======  =====  ====  ==============================================================
+
+The abstract carries no antenna figures for its pins.
+
+Clocks, resets and their order
+------------------------------
+
+============  ========  ==========  ==============================================
+Clock         Period    Mode        Reaches
+============  ========  ==========  ==============================================
+``clk_core``  0.740 ns  functional  the spine's core logic and every slice
+``clk_ahb``   2.0 ns    functional  the AHB-Lite slave, asynchronous to clk_core
+both          10 ns     scan shift  every chain, the two clocks in phase
+============  ========  ==========  ==============================================
+
+Both clock ports assume a ``BUFx4_ASAP7_75t_L`` driver. The top's tree
+balances each slice's clock pin against the spine's registers by the insertion
+delay in the slice's view, not the slices against each other: one built tree
+brought their pins 36 ps apart at SS. A step after the tree brings each near
+their median (the specification's Clocks section), and on flow run 21 they
+stand 19 ps apart by the tree step's estimates (the run record Top IR drop).
+
+Each reset asserts asynchronously and is released through a two-stage
+synchronizer. Every other register uses a synchronous reset or none, so the
+logic enters reset only while its clock runs. Each reset alone does the
+following at the ports (the interface document, Resets):
+
+==============  ===============================================================
+Reset           Behaviour
+==============  ===============================================================
+``rst_core_n``  Rings, counters and credits clear, TDM is disabled and the
+                configuration is lost. The core stays in reset for at least 8
+                cycles however short the pulse. ``ing_ready`` falls on the
+                third ``clk_core`` edge after the fall (the fourth when the
+                fall is close to an edge), and words taken before that are
+                lost. The slices then clear their pages and connection
+                memories in 256 cycles, and ``ing_ready`` rises on edge 270 or
+                271 after the release. AHB transfers to core addresses get
+                ERROR until core-ready rises.
+``rst_ahb_n``   The slave returns to idle and the core keeps switching. A
+                transfer in flight finishes in the core and its response is
+                discarded. ``ahb_hreadyout`` is low during the reset and for
+                two ``clk_ahb`` edges after it, so an address phase in the
+                first cycle after the reset waits and is then accepted.
+==============  ===============================================================
+
+The chip must follow this order:
+
+1. Hold ``test_mode`` and ``scan_en`` low, because ``test_mode`` bypasses both
+   reset synchronizers.
+2. Run both clocks before either reset is released, and keep ``clk_core``
+   running while ``rst_core_n`` is low.
+3. Release the two resets in either order.
+4. Poll AHB_STATUS bit 0 (core-ready) before any access to a core address.
+5. Let the framers hold ``ing_valid`` high from the release if they need to.
+   The first word is taken on edge 271, or 272 at the latest, at every slice.
+
+The constraints bound each reset from its port, ``rst_core_n`` at 740 ps and
+``rst_ahb_n`` at 2.0 ns, with no hold check.
+
+Port budgets and the timing model's limits
+------------------------------------------
+
+Each budget below is the constraints' maximum delay outside the level,
+counted from the register nearest the mean arrival of the port's clock. The
+minimum delay is zero throughout.
+
+=========================  =====  ======  =========  ========================================
+Ports                      Level  Delay   Driver,    Note
+                                          load (fF)
+=========================  =====  ======  =========  ========================================
+``ing*``, ``egr*``         top    330 ps  BUFx2, 4   the framers abut, both modes
+``ing_*``, ``egr_*``       slice  360 ps  BUFx2, 4   30 ps more for the top's port buffer,
+                                                     which takes 23 ps at SS
+``fab_*``, ``rst_core_n``  slice  400 ps  BUFx4, 30  about 200 um of M7 to the station
+``ahb_*``                  top    1.1 ns  BUFx2, 10  against ``clk_ahb``
+``scan_in``                top    200 ps  BUFx2, 4   64 cross the spine to the slices' 350 ps
+other scan, ``test_mode``  both   350 ps  BUFx2, 4
+=========================  =====  ======  =========  ========================================
+
+Every clock has 22 ps of setup and 8 ps of hold uncertainty in both modes, and
+every path a 5% derate (0.95 early, 1.05 late). The SRAM macros take 10% each
+way, since they have one typical view for every corner. The skew from a
+station register to the slice port register it serves is budgeted at 20 ps.
+Each of the top's exceptions (23 in Sign-off top 02) has its reason in the
+constraints. The AHB handshake is bounded at 740 ps each way with no hold
+check, and the functional mode cuts the scan inputs within each clock and the
+core chains' scan outputs.
+
+A Liberty view shows a level at its ports only. The paths inside it are timed
+at its own sign-off (the slice: +21.1 ps setup, +4.1 ps hold, Sign-off 03). The run records name these effects, which the views cannot show:
+
+==================================  ===============================================  ===============
+Effect                              Figure                                           Run record
+==================================  ===============================================  ===============
+``ing_valid``, whose logic inside   hold -1.75 ps at FF on ``ing6_valid`` with the   Top IR drop
+the slice takes 89 ps more than     slices' clock pins balanced (run 21); -10.2 ps
+the data pins'                      setup and -3.9 ps hold before (Sign-off 03)
+Station to slice port register      60.6 ps at SS and 24.4 ps at FF against 20 ps    Top IR drop
+skew                                (run 21)
+Slice fabric port registers         spread over 22.0 ps at SS                        pending row
+Line outputs of slices 5 and 3,     -11.6 ps at SS, where the views give +74.7 ps    Top IR drop
+timed flat                          on the same layout (run 21)
+Hold inside a slice                 +5.7 ps at SS and +4.0 ps at FF, so the slice    Top route 02
+                                    repairs hold to 6 ps
+==================================  ===============================================  ===============
+
+``make flat-timing`` times both netlists flat with each slice's parasitics
+under its instance, and ``make port-skew`` measures the station skew.
+
+Supply connection
+-----------------
+
+The block has one supply pair, VDD and VSS. Each slice's supply pins are 19
+M6 straps of each rail across its whole width, 0.288 um wide at a 5.76 um
+pitch. The top joins them through M7 and brings the supply down from M8 and
+M9, which carry nothing else:
+
+=====  ==========  =================================================================
+Layer  Direction   Straps
+=====  ==========  =================================================================
+M7     vertical    pairs 0.544 um wide and 0.192 um apart, VSS first, every 10.986
+                   um, with one pair just west of each slice column's centre line
+                   and a second just east of it
+M8     horizontal  1.5 um wide and 1.0 um apart, each rail every 5.0 um, VDD first,
+                   118 of each rail, running to the west and east die edges
+M9     vertical    as M8, 113 of each rail, running to the north and south edges
+=====  ==========  =================================================================
+
+The M8 and M9 straps run to the die edge because the outer pads come within a
+few um of it, and their ends are the top's supply pins. The bumps are 16 um
+pads, 50 um apart for each rail, the two rails offset by half a pitch both
+ways, 132 of each rail in 11 columns and 12 rows:
+
+======  ===========================  ===========================
+Rail    Columns, x (um)              Rows, y (um)
+======  ===========================  ===========================
+VDD     33.867 + 50 i, i = 0 to 10   24.08 + 50 j, j = 0 to 11
+VSS     58.867 + 50 i, i = 0 to 10   49.08 + 50 j, j = 0 to 11
+======  ===========================  ===========================
+
+Three M9 straps of VDD and four of VSS lie under each pad of their rail, and
+the drop analysis spreads each bump over them. It feeds each slice's current
+into the middle of the slice's M6 supply pins, on its centre line, so the bump
+columns stand a quarter pitch from the centre lines of the two slice columns
+(x = 146.367 and 421.011 um), and both rails reach every slice over about the
+same length of M8 (the specification's Power section). In the west column VDD
+stands 12.5 um west of the centre line and VSS 12.5 um east. In the east
+column, 274.644 um further on, VSS stands 12.14 um west and VDD 12.86 um east.
+If the chip's bumps stand elsewhere, the top's drop must be analysed again.
+
+The static drop limit of 3% is shared, 0.5% inside each slice and 2.5% at the
+top, because the two drops add. The figures are percentages of 0.7 V:
+
+=================================  ==========================================  =====  ===============
+Level and grid                     Drop                                        Limit  Run record
+=================================  ==========================================  =====  ===============
+Slice                              0.27% (1.89 mV)                             0.5%   Sign-off 03
+Top, first grid (M7 every 10.83    4.70% on VDD (32.9 mV), 4.69% on VSS        2.5%   Sign-off top 02
+um, bumps centred on the die)      (32.8 mV)
+Top, committed grid, trial         2.35% on VDD (16.5 mV), and 2.25% on VSS    2.5%   Top IR drop
+analysis with sign-off's sources   (15.8 mV) in trial e5 of the same grid
+Top, committed grid, sign-off      2.35% on VDD (16.5 mV), 2.28% on VSS (16.0  2.5%   Sign-off 03
+                                   mV)
+=================================  ==========================================  =====  ===============
+
+The top's own cells saw at most 7.6 mV (1.1%) in Sign-off top 02. Every drop
+figure rests on the slices' power at the bench's workload (95.17 mW a slice,
+790.2 mW for the block), which includes the SRAM estimates below.
+
+Routing over a slice
+--------------------
+
+The top may route over a slice only where the slice's abstract leaves a layer
+open. The figures are the bus plan's (Layers):
+
+=====  ==========  ==============================================================
+Layer  Direction   Over a slice
+=====  ==========  ==============================================================
+M1-M5  -           blocked, except a strip 0.284 um deep along each pin edge on
+                   the pins' own layer (M4 on the line edge, M5 on the fabric edge)
+M6     horizontal  two thirds blocked and a third free, 1.92 um open in every
+                   5.76 um, evenly over the whole slice
+M7     vertical    free, about 3,630 of its 4,104 tracks after the 49 supply
+                   straps
+M8-M9  -           supply only
+=====  ==========  ==============================================================
+
+The slice never uses M7, so the outer slices' buses cross the inner slices on
+M7 and no bus passes through a partition. The top routes signals on M2 to M7
+(M1 holds only cell pins) and its clock from M4 up, and keeps a 1 um halo
+around each slice free of cells.
+
+Scan
+----
+
+Full scan has chains by clock domain, with no lockup latches and at most 1,000
+flops a chain. The layout stitches them, so the lengths below are those that
+the run record Scan shift 01 traced on the routed slice and the placed top.
+
+==========  ======  ========  ========  ==============================================
+Level       Chains  Clock     Flops     Top ports
+==========  ======  ========  ========  ==============================================
+Spine       1       clk_ahb   104       ``scan_in[0]``, ``scan_out[0]``
+Spine       15      clk_core  821, 822  ``scan_in[15:1]``, ``scan_out[15:1]``
+Each slice  8       clk_core  468, 469  bit 16 + 8k + i of both for chain i of slice k
+==========  ======  ========  ========  ==============================================
+
+The 80 chain inputs and outputs, ``scan_en`` and ``test_mode`` are on the west
+die edge within the spine's height. Inside the top, 64 of the chains cross the
+spine to the slices' own scan pins at the fabric edge. Only the four flops of
+the two reset synchronizers have no scan.
+
+=============  ==========  =====  ===========================================================
+Port           Functional  Shift  Effect when high
+=============  ==========  =====  ===========================================================
+``scan_en``    0           1      every scan flop takes its scan input
+``test_mode``  0           1      both reset synchronizers are bypassed and every clock gate's
+                                  test input is enabled
+=============  ==========  =====  ===========================================================
+
+In shift both resets are held high, because test mode passes them straight to
+the registers. The shift simulation passed through all 80 chains of the routed
+top in Top route 01, and capture with ``scan_en`` low was not simulated.
+
+Programming model
+-----------------
+
+Software programs the block through the AHB-Lite slave on ``clk_ahb``. The
+slave takes word transfers to word-aligned addresses only, and answers any
+other transfer, and any unmapped address, with a two-cycle ERROR at once. A
+transfer to a core register or memory is handed to ``clk_core`` by a
+four-phase handshake, one at a time, with ``ahb_hreadyout`` low until it
+returns. After core-ready rises, software sets up the rings (RING_CFG), the
+credits (CREDIT_INIT) and the standby connection memories, then requests a
+swap (SWAP) and enables TDM (CTRL). The interface document gives the
+registers, these steps and the outcome of requests that meet (Programming,
+Calendar swap and TDM enable, Requests that meet).
+
+===================================  ==========  ======================================
+Byte address                         Clock       Block
+===================================  ==========  ======================================
+0x0000_0000 to 0x0000_0007           clk_ahb     AHB_STATUS (core-ready), AHB_ID
+0x0000_1000 to 0x0000_11FF           clk_core    spine registers
+0x0001_0000 + 0x1000 x b             clk_core    slice b registers
+0x0001_0400 + 0x1000 x b + 4 x i     clk_core    slice b standby connection memory,
+                                                 entry i (0 to 255)
+===================================  ==========  ======================================
+
+ECO
+---
+
+No ECO has been made. A change asked for as an ECO is applied as the
+requirements set out for sign-off:
+
+* The frozen RTL, constraints and flow scripts stay as they are, so that
+  ``make`` rebuilds the frozen database of each level.
+* The change is a script that reads the level's routed database, makes the
+  change, places and routes incrementally and extracts again, as the top's
+  routed hold repair (``flow/common/route_eco.tcl``) does between
+  ``global_route -start_incremental`` and ``-end_incremental``.
+* Any change to the RTL or the testbench is a patch under ``eco/``, which make
+  applies to a copy of the tree, and the ECO script takes the changed logic
+  from a synthesis of that copy.
+* The ECO has its own sign-off configuration under ``signoff/``, with the same
+  locked limits, a ``[frozen]`` table and its own targets, and ``make
+  signoff`` builds and judges it after the frozen levels.
+
+===========  =====================================================================
+Key          Value in ``[frozen]``
+===========  =====================================================================
+``start``    the frozen level's routed database (or its DEF, or its netlist)
+``keep``     what must match the start, out of ``ports``, ``netlist``,
+             ``clock_tree``, ``logic``, ``placement``, ``base_layers``, ``pins``,
+             ``pin_order`` and ``outline``
+``layers``   the layers whose wires, vias and fill the change may touch
+``except``   names that may differ in spite of ``keep``, such as spare cells
+``reason``   why those names may differ
+===========  =====================================================================
+
+A metal-only change keeps ``base_layers`` (the same cells in the same places,
+fill too). Every ECO of a hardened level should keep ``ports``, ``pins``,
+``pin_order`` and ``outline``, so that its abstract and the chip's routing to
+it stay valid.
+
+What is estimated or not signed off
+-----------------------------------
+
+The SRAM macros have typical timing views only, so every path through them is
+an estimate, derated 10% each way at every corner. Their power is the
+requirements' estimate of 3 mW for each 256x128 and 1 mW for each 256x32
+macro (30 mW for the 14 macros of a slice), which sign-off adds to each
+macro's own figure. The slice's 95.2 mW at the workload (Sign-off 03) and
+every drop figure above rest on it. The top's slack at sign-off is timed on
+the slice's views, not flat, and is an estimate too.
+
+The slice is signed off (SIGNOFF PASS, Sign-off 03, from a clean checkout).
+The top is not: its whole run in Sign-off 03 passed every group but slack,
+which missed on three line-input endpoints, and the flow steps committed
+after it leave one (hold -1.75 ps on ``ing6_valid``), judged by ``--only
+slack,electrical`` and not yet by a whole run. DRC judged 65 of the slice's
+324 windows and 719 of the top's 3,591 in one draw each. ASAP7 has no LVS deck, so LVS traced the metal to the cells'
+pins without extracting devices, and the SRAMs are black boxes in DRC and LVS.
+The antenna check did not apply in either whole run.
+
+Every row of ``signoff/pending``:
+
+=========================  ============================================  ======================
+Row                        Figure                                        Cause, run record
+=========================  ============================================  ======================
+``hxc_top:slack``          hold -1.75 ps at FF on ``ing6_valid`` alone,  slice 6 clocked late
+                           both modes; setup met (+2.1 ps)               at FF, Top IR drop
+``port-skew/hxc_top``      station to slice port register skew 60.6 ps   gated station groups
+                           at SS and 24.4 ps at FF, against 20 ps        balanced coarsely,
+                                                                         Top IR drop
+``port-skew/hxc_slice``    the slice's fabric port registers spread      pin strips kept
+                           over 22.0 ps at SS against 20 ps (15.7 ps     clear in the slice
+                           before), 14.1 ps at FF
+``flat-timing/hxc_top``    setup -11.6 ps at SS on the line outputs of   flat timing counts
+                           slices 5 and 3, hold -3.7 ps at FF on         from every register's
+                           ``ing6_valid``                                mean, Top IR drop
+=========================  ============================================  ======================
