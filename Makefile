@@ -126,7 +126,8 @@ scan-shift-top: top
 
 # Latency of every bank-egress pair from the bench's workload run
 latency-table: bench
-	$(PYTHON) tests/latency/table.py $(CHECKS)/hxc_top.bench/bench/workload.log runs/tdm_latency_01.rst
+	$(PYTHON) tests/latency/table.py --log "$(CHECKS)/hxc_top.bench/bench/run.test=workload.log" \
+	  --out runs/tdm_latency_01.rst
 
 # Hand-off views of each level: GDS, LEF, Liberty of each corner, netlist,
 # parasitics and the constraints as the flow wrote them after the tree

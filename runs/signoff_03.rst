@@ -55,5 +55,38 @@ recorded: on the same flow with the slices' clock pins balanced and the
 line-input step (flow run 21, commit 6596392), ``--only slack,electrical``
 leaves hold -1.75 ps on ``ing6_valid`` alone, with setup met.
 
-Not run here: a whole run on commit 6596392 or later, and a second DRC draw
-of this layout.
+Own checks
+----------
+
+The own checks ran after both whole runs, on the same build:
+
+========================  =============================================================
+Check                     Result
+========================  =============================================================
+floorplan, both levels    pass (0 failed; the top's utilization, reserved layer, slice
+                          macros and bus routes not judged there, as the check says)
+SLVT share                pass: slice 5.8% of cells, top 15.5%, limit 35%
+flat timing SS func       setup -26.0 ps (6 endpoints), hold +3.9 ps
+flat timing SS shift      met
+flat timing FF func       hold -5.2 ps (1 endpoint), setup met
+flat timing FF shift      hold -5.2 ps (1 endpoint)
+port skew                 slice alone 22.0 ps at SS, 14.1 at FF; top 44.2 to 65.3 ps at
+                          SS on every slice, up to 31.0 ps at FF on slices 2 to 5;
+                          bound 20 ps
+scan shift                pass: 8 chains of the slice, 80 of the top (1,644 cycles)
+equivalence               pass: both routed netlists proved equal to the RTL (7 s, 18 s)
+coverage                  pass: slice 100% lines and branches, top 98.5% and 97.4%
+TDM latency table         not run: the make target passed its arguments without the
+                          script's option names and stopped (mended after this run)
+========================  =============================================================
+
+``make signoff`` ended with "signoff: 1 of 3 steps failed", the own checks.
+The same checks on flow run 21 (commit 6596392) give flat setup -11.6 ps at
+SS (55 endpoints, the line outputs of slices 5 and 3), flat hold -3.7 ps at
+FF on ``ing6_valid``, and port skew up to 60.6 ps at SS and 24.4 ps at FF,
+so the skew grew with the new grid's tree, not with the slices' clock pins
+balanced after it. The TDM latency table was read again from this run's
+workload log by hand: 64 pairs at 10 cycles, the same as the committed
+table.
+
+Not run here: a whole run on commit 6596392 or later.

@@ -235,6 +235,6 @@ tree gives it.
 
 Station to slice port register skew on run 21 (``make port-skew``), against
 20 ps: 45.5 to 60.6 ps at SS on every slice and up to 24.4 ps at FF on
-slices 2 and 5; run 14 gave 42.1 and 29.2 ps. The growth came with the new
-grid's tree and the balanced slice pins together, and was not split between
-them.
+slices 2 and 5; run 14 gave 42.1 and 29.2 ps, and the new grid's tree
+before the balancing (sign-off 03) 65.3 and 31.0 ps. So the growth came with
+the new grid's tree, and the balancing took a little of it back.
