@@ -85,6 +85,8 @@ Records
   the signed-off slice, every group but static IR drop passing.
 * ``signoff_03.rst``: ``make signoff`` from a clean checkout, the slice
   signed off and the top open on three line-input endpoints.
+* ``bus_lengths_02.rst``: station-to-slice wire lengths of every bus on the
+  routed top of flow run 21.
 * ``top_ir_01.rst``: where the drop analysis feeds the slices' current, the
   grid trials that brought the top's drop from 4.70% to 2.35%, and the
   three attempts on the line ports' slack (flow runs 15 to 21).
