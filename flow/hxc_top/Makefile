@@ -7,10 +7,11 @@ COMMON := $(abspath $(HERE)/../common)
 # Slice abstract from the slice flow, or any other given on the command line
 SLICE_LEF      ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice.lef)
 SLICE_LIB_SLOW ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_slow.lib)
+SLICE_LIB_TYP  ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_typ.lib)
 SLICE_LIB_FAST ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_fast.lib)
 SLICE_GDS      ?= $(abspath $(HERE)/../../build/hxc_slice/results/6_final.gds)
-export SLICE_LEF SLICE_LIB_SLOW SLICE_LIB_FAST SLICE_GDS
-KIT_SETTINGS = $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_GDS)
+export SLICE_LEF SLICE_LIB_SLOW SLICE_LIB_TYP SLICE_LIB_FAST SLICE_GDS
+KIT_SETTINGS = $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYP) $(SLICE_LIB_FAST) $(SLICE_GDS)
 
 # Check the slice abstract before any stage reads it
 ifeq ($(filter clean,$(MAKECMDGOALS)),)
