@@ -46,10 +46,12 @@ source the sign-off command's SDC procedures, whose ``at_mean_arrival`` refers
 each port delay to the register nearest the mean arrival of its clock, so you
 need that installation, or a procedure of the same effect, to read them.
 
-Sign-off top 02 timed the top on the slice's views. No run record covers
-``make views`` yet. Note that the top's flow gives the slice's views to its
-slow and fast corners only, so a typical view of the top written as it stands
-would lack the slices' timing.
+Sign-off 03 timed the top on the slice's views. ``make views`` ran inside
+``make signoff`` there, and its typical view of the top lacked the slices'
+timing (555 timing groups against 17,579 in the slow view), because the top
+took the slice's views at its slow and fast corners only. The top's
+typical corner now takes the slice's typical view; the views have not been
+written again since, nor read back in a fresh session.
 
 =========  =================  ============================================================
 Corner     Conditions         Use
