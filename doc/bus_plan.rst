@@ -380,7 +380,12 @@ joins two ports.
 What is not checked yet
 -----------------------
 
-The top is placed, not routed. So the layers of the table above are the
-plan, the lengths are estimates, and the hops have not been timed with
-extracted parasitics or a clock tree. The station-to-slice skew limit of
-20 ps is not measured here.
+The lengths above are estimates from the placed top. The routed top (bus
+lengths 02, on the top of flow run 21) runs 83 to 91% of the outer slices'
+command, read data, egress data and configuration wire on M7, as planned,
+and its longest hops are the arrival notices (up to 373 um) and the calendar
+entries (up to 225 um) along the spine's M6 band. Every hop passes setup and
+hold at sign-off on that top, and slew in sign-off 03. This page does not
+yet give each bus's routed length, worst slack and slew in its own table.
+The station-to-slice skew limit of 20 ps is not met (60.6 ps at SS on run
+21, the project's port-skew check).
