@@ -85,8 +85,29 @@ The same checks on flow run 21 (commit 6596392) give flat setup -11.6 ps at
 SS (55 endpoints, the line outputs of slices 5 and 3), flat hold -3.7 ps at
 FF on ``ing6_valid``, and port skew up to 60.6 ps at SS and 24.4 ps at FF,
 so the skew grew with the new grid's tree, not with the slices' clock pins
-balanced after it. The TDM latency table was read again from this run's
-workload log by hand: 64 pairs at 10 cycles, the same as the committed
+balanced after it. The table script, run alone on this run's workload log, gives
+64 pairs at 10 cycles, the same as the committed
 table.
 
-Not run here: a whole run on commit 6596392 or later.
+Whole run on flow run 21
+------------------------
+
+A whole ``signoff run signoff/hxc_top.toml --record`` on the top of flow run
+21 (commit 6596392 and the comments of b169354) was started after this
+run and stopped after 69 minutes, with DRC at 182 of its 719
+windows, to leave the machine to the second DRC draw below; it wrote no
+figures. Every group that it finished passed but slack, which the pending
+list holds::
+
+    PASS  size, structure, design, placement, bench, crossings, equiv, coverage, rtl
+    PASS  gatesim      22 of 22 items passed
+    PASS  grid, macros, parasitics, corners, mutants, power
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        37 of 39 items passed
+          fail hold/func/FF: -0.001752 ns, ing6_valid to g_slice[6].u_slice/ing_valid; 1 of 29721 endpoints miss
+          fail hold/shift/FF: -0.001752 ns, the same path
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed (2.35% VDD, 2.28% VSS)
+
+Not finished there: routing, clocks, constrained, exceptions, sdc, drc,
+levels, goals, faults and record.
