@@ -111,3 +111,17 @@ list holds::
 
 Not finished there: routing, clocks, constrained, exceptions, sdc, drc,
 levels, goals, faults and record.
+
+Second DRC draw
+---------------
+
+``signoff run signoff/hxc_top.toml --only drc --seed 7`` on the same top of
+flow run 21 judged another 719 of the die's 3,591 windows::
+
+    PASS  drc          3 of 3 items passed, 6434 s
+          note: the deck ran on 719 of the die's 3591 windows; --seed draws others
+          note: 703148 markers lie in 14 rules that stock blocks break too, and are not judged
+
+With the first draw (sign-off 03, and sign-off top 02 before it), the top's
+DRC has passed on two draws with no marker in a judged rule. The two draws
+were not compared window by window, so their overlap is not known.
