@@ -415,7 +415,7 @@ The top is not: its whole run in Sign-off 03 passed every group but slack,
 which missed on three line-input endpoints, and the flow steps committed
 after it leave one (hold -1.75 ps on ``ing6_valid``), judged by ``--only
 slack,electrical`` and not yet by a whole run. DRC judged 65 of the slice's
-324 windows and 719 of the top's 3,591 in one draw each. ASAP7 has no LVS deck, so LVS traced the metal to the cells'
+324 windows in one draw, and 719 of the top's 3,591 in each of two draws. ASAP7 has no LVS deck, so LVS traced the metal to the cells'
 pins without extracting devices, and the SRAMs are black boxes in DRC and LVS.
 The antenna check did not apply in either whole run.
 
