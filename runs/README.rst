@@ -25,6 +25,8 @@ signoff_top_02        sign-off    +2.7      0           +2.8       -         0  
 top_ir_01 run 21      final       +5.5      0           -1.75 (1)  0 (2)     0      336,410
 signoff_slice_03      sign-off    +21.1     0           +4.1       -         0      29,508 (3)
 signoff_top_03        sign-off    -10.2     -15         -3.9       -         0      353,567 (3)
+signoff_slice_04      sign-off    +34.2     0           -2.1       -         0      29,508 (3)
+signoff_top_04        sign-off    +7.0      0           +3.8       -         0      353,567 (3)
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
 In the first table's row notes: slice_route_01 (1) tracks over the router's
@@ -87,6 +89,8 @@ Records
   signed off and the top open on three line-input endpoints.
 * ``bus_lengths_02.rst``: station-to-slice wire lengths of every bus on the
   routed top of flow run 21.
+* ``signoff_04.rst``: ``make signoff`` from a clean checkout of 2fbd485,
+  the top's slack met, the slice's hold 2.1 ps short, the change taken back.
 * ``top_ir_01.rst``: where the drop analysis feeds the slices' current, the
   grid trials that brought the top's drop from 4.70% to 2.35%, and the
   three attempts on the line ports' slack (flow runs 15 to 21).
