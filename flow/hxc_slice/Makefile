@@ -14,6 +14,7 @@ FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/floorplan.tcl $(HERE)/macros.tc
 FLOORPLAN_SETTINGS = $(SLICE_UTILIZATION) $(SLICE_OUTLINE)
 PLACE_SCRIPTS = $(COMMON)/scan_stitch.tcl
 CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(COMMON)/cts_repair.tcl
+ROUTE_SCRIPTS = $(COMMON)/route_eco.tcl
 ROUTE_CHECKS  = $(REPORTS)/route_bands.txt
 
 FLOORPLAN_GENERATOR = mkdir -p $(REPORTS) && python3 $(HERE)/floorplan.py --netlist $(RESULTS)/1_2_yosys.v \

@@ -61,3 +61,10 @@ export PORT_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_R
 # Repair hold 6 ps past zero, which flat timing across the levels takes
 # from the slice's own figure
 export HOLD_SLACK_MARGIN = 6
+
+# Routing. Hold is repaired again on the extracted wires: repaired on the
+# estimated ones alone, ing_data[229] missed hold by 2.1 ps at FF in
+# sign-off.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/route_eco.tcl
+export ROUTE_HOLD_MARGIN     = 6
+export ROUTE_SETUP_MARGIN    = 5
