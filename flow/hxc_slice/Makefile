@@ -15,6 +15,7 @@ FLOORPLAN_SETTINGS = $(SLICE_UTILIZATION) $(SLICE_OUTLINE)
 PLACE_SCRIPTS = $(COMMON)/scan_stitch.tcl
 CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(COMMON)/cts_repair.tcl
 ROUTE_SCRIPTS = $(COMMON)/route_eco.tcl
+FINAL_SCRIPTS = $(COMMON)/final_constraints.tcl
 ROUTE_CHECKS  = $(REPORTS)/route_bands.txt
 
 FLOORPLAN_GENERATOR = mkdir -p $(REPORTS) && python3 $(HERE)/floorplan.py --netlist $(RESULTS)/1_2_yosys.v \

@@ -68,3 +68,6 @@ export HOLD_SLACK_MARGIN = 6
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/route_eco.tcl
 export ROUTE_HOLD_MARGIN     = 6
 export ROUTE_SETUP_MARGIN    = 5
+
+# Final report, from the register that sign-off counts the ports from
+export PRE_FINAL_REPORT_TCL = $(FLOW_COMMON_DIR)/final_constraints.tcl

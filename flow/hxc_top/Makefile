@@ -25,7 +25,7 @@ FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/place_slices.tcl $(HERE)/pins.t
 PLACE_SCRIPTS = $(HERE)/port_buffers.tcl $(HERE)/repeaters.tcl $(HERE)/stations.tcl $(HERE)/rows.tcl $(HERE)/stitch.tcl $(HERE)/repair_place.tcl $(COMMON)/scan_stitch.tcl
 CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(HERE)/balance_slices.tcl $(COMMON)/cts_repair.tcl $(SLICE_LIB_FAST)
 ROUTE_SCRIPTS = $(COMMON)/route_eco.tcl $(HERE)/line_inputs.tcl
-FINAL_SCRIPTS = $(HERE)/final_report_rc.tcl $(SLICE_GDS)
+FINAL_SCRIPTS = $(HERE)/final_report_rc.tcl $(COMMON)/final_constraints.tcl $(SLICE_GDS)
 
 # Station to slice port register skew is budgeted at 20 ps, so the tree is
 # built to 15 and routing keeps the rest
