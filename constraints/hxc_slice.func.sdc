@@ -55,6 +55,18 @@ set_load 4 $scan_outputs
 set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -max 360 $line_inputs
 set_input_delay {*}$core -min 0 $line_inputs
+
+# ing_valid enables the port's clock gate and feeds port_valid, and the
+# top's timing has no room on it at either end: its port-path registers are
+# clocked about 30 ps before this slice's at FF and about 75 ps after them at
+# SS (top flow run 21: hold -1.8 ps at FF on ing6_valid, setup +2.1 ps at SS
+# on the gate). Ask 30 ps more hold of the port here than the budget, and
+# take its data up to 87 ps later. The slice then pads the register branch
+# for hold only as far as its setup allows, and speeds the gate's branch, so
+# that both arcs of the timing view move in the top's favour. Both bounds
+# are stricter than the budget's 0 and 360.
+set_input_delay {*}$core -min -30 [get_ports ing_valid]
+set_input_delay {*}$core -max 447 [get_ports ing_valid]
 set_output_delay {*}$core -max 360 $line_outputs
 set_output_delay {*}$core -min 0 $line_outputs
 
