@@ -12,7 +12,7 @@ include tools/cover.mk
 include flow/common/own_checks.mk
 
 .PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan check-route clean \
-  scan-shift-slice scan-shift-top scan-shift coverage latency-table views own-checks signoff
+  scan-shift-slice scan-shift-top scan-shift coverage latency-table latency-gates views own-checks signoff
 
 # Everything that a landing must pass, in the order of their cost
 test: model-test reset-x bench coverage flow early check-floorplan check-route equiv scan-shift mutants
@@ -128,6 +128,25 @@ scan-shift-top: top
 latency-table: bench
 	$(PYTHON) tests/latency/table.py --log "$(CHECKS)/hxc_top.bench/bench/run.test=workload.log" \
 	  --out runs/tdm_latency_01.rst
+
+# Latency of every bank-egress pair on the final netlists of both levels,
+# beside the RTL, from the same bench in the same simulator. The netlists of
+# another build are given by LATENCY_BUILD, which then builds nothing here.
+LATENCY_DIR   = build/latency
+LATENCY_BUILD = build
+LATENCY_NETLISTS = $(LATENCY_BUILD)/hxc_top/results/6_final.v $(LATENCY_BUILD)/hxc_slice/results/6_final.v
+LATENCY_RUN = $(PYTHON) tests/latency/bench_run.py --design designs/hxc_top.json --test workload \
+  --macro-models tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
+
+latency-gates: $(if $(filter build,$(LATENCY_BUILD)),top)
+	$(LATENCY_RUN) --rtl-models tb/models/ICGx1_ASAP7_75t_L.v --simulator "$(BENCH_SIM)" --out $(LATENCY_DIR)/rtl
+	@status=0; \
+	$(LATENCY_RUN) $(addprefix --netlist ,$(LATENCY_NETLISTS)) \
+	  --models $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_VERILOG)/stdcell/empty.v \
+	  --simulator "$(BENCH_GATE_SIM)" --out $(LATENCY_DIR)/gates || status=1; \
+	$(PYTHON) tests/latency/compare.py --rtl $(LATENCY_DIR)/rtl --gates $(LATENCY_DIR)/gates \
+	  --out runs/tdm_latency_02.rst || status=1; \
+	exit $$status
 
 # Hand-off views of each level: GDS, LEF, Liberty of each corner, netlist,
 # parasitics and the constraints as the flow wrote them after the tree
