@@ -12,7 +12,7 @@ include tools/cover.mk
 include flow/common/own_checks.mk
 
 .PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan check-route clean \
-  scan-shift-slice scan-shift-top scan-shift coverage latency-table latency-gates views own-checks signoff
+  scan-shift-slice scan-shift-top scan-shift coverage latency-table latency-gates views views-write views-check own-checks signoff
 
 # Everything that a landing must pass, in the order of their cost
 test: model-test reset-x bench coverage flow early check-floorplan check-route equiv scan-shift mutants
@@ -148,29 +148,42 @@ latency-gates: $(if $(filter build,$(LATENCY_BUILD)),top)
 	  --out runs/tdm_latency_02.rst || status=1; \
 	exit $$status
 
-# Hand-off views of each level: GDS, LEF, Liberty of each corner, netlist,
-# parasitics and the constraints as the flow wrote them after the tree
-VIEWS = build/views
+# Hand-off views of each level in build/views/<level>/: GDS, LEF, Liberty of
+# each corner, netlist, parasitics of each corner and the constraints of each
+# mode, with a manifest. VIEWS_BUILD names the build folder that they are
+# taken from, so that views-write and views-check can run on another build.
+VIEWS        = build/views
+VIEWS_BUILD  = build
+VIEW_MODES   = func shift
+VIEW_CORNERS = slow typ fast
+VIEW_PNR     = $(OPENROAD_EXE) -no_init -threads 2 -exit
+
+# The kit has one set of extraction rules with one model, so every corner is
+# extracted with model 0 and gets the same parasitics.
+VIEW_RC_RULES  = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEW_RC_MODELS = $(foreach corner,$(VIEW_CORNERS),$(corner) 0)
+
 views: top
-	@mkdir -p $(VIEWS)/hxc_slice $(VIEWS)/hxc_top
-	cp build/hxc_slice/results/6_final.gds $(VIEWS)/hxc_slice/hxc_slice.gds
-	cp build/hxc_slice/hxc_slice.lef build/hxc_slice/hxc_slice_slow.lib build/hxc_slice/hxc_slice_typ.lib \
-	  build/hxc_slice/hxc_slice_fast.lib $(VIEWS)/hxc_slice/
-	cp build/hxc_slice/results/6_final.v $(VIEWS)/hxc_slice/hxc_slice.v
-	cp build/hxc_slice/results/6_final.spef $(VIEWS)/hxc_slice/hxc_slice.spef
-	cp build/hxc_slice/results/6_final.sdc $(VIEWS)/hxc_slice/hxc_slice.sdc
 	$(MAKE) -C flow/hxc_top abstract
-	cp build/hxc_top/results/6_final.gds $(VIEWS)/hxc_top/hxc_top.gds
-	cp build/hxc_top/hxc_top.lef build/hxc_top/hxc_top_slow.lib build/hxc_top/hxc_top_typ.lib \
-	  build/hxc_top/hxc_top_fast.lib $(VIEWS)/hxc_top/
-	cp build/hxc_top/results/6_final.v $(VIEWS)/hxc_top/hxc_top.v
-	cp build/hxc_top/results/6_final.spef $(VIEWS)/hxc_top/hxc_top.spef
-	cp build/hxc_top/results/6_final.sdc $(VIEWS)/hxc_top/hxc_top.sdc
-	@ls -l $(VIEWS)/hxc_slice $(VIEWS)/hxc_top
+	$(MAKE) views-write
+
+views-write:
+	$(PYTHON) flow/common/write_views.py --build $(VIEWS_BUILD) --out $(VIEWS) --levels $(LEVELS) \
+	  --modes $(VIEW_MODES) --rc-rules $(VIEW_RC_RULES) --rc-models "$(VIEW_RC_MODELS)" --pnr "$(VIEW_PNR)"
+
+# Each view read back in a session of its own. The kit's SRAMs have no
+# layout, so they stay empty cells in the GDS of both levels.
+VIEW_EMPTY_CELLS = fakeram*
+
+views-check:
+	$(PYTHON) flow/common/check_views.py --build $(VIEWS_BUILD) --views $(VIEWS) --levels $(LEVELS) \
+	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --pnr "$(VIEW_PNR)" --python $(PYTHON) \
+	  --empty-cells '$(VIEW_EMPTY_CELLS)'
 
 # The project's own checks of the routed levels
 own-checks: top
-	$(MAKE) check-floorplan-final check-vt flat-timing port-skew scan-shift equiv coverage latency-table
+	$(MAKE) check-floorplan-final check-vt flat-timing port-skew scan-shift equiv coverage latency-table \
+	  latency-gates views-check
 
 # Every level from its sources to GDS and views, then the whole sign-off of
 # each level, one after the other, and the project's own checks.

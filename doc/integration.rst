@@ -12,53 +12,100 @@ off yet, and its open items are listed at the end of this page.
 Views
 -----
 
-``make views`` builds both levels and copies their hand-off views into
-``build/views/hxc_slice/`` and ``build/views/hxc_top/``. You need the top's
-views to place and time the block, and the slice's only to time or check the
-top flat.
+``make views`` builds both levels and writes their hand-off views into
+``build/views/hxc_slice/`` and ``build/views/hxc_top/``, with a list of every
+file in ``build/views/MANIFEST``. You need the top's views to place and time
+the block, and the slice's only to time or check the top flat.
 
-==============  ==============================================  =====================================
-View            File                                            Read by
-==============  ==============================================  =====================================
-GDS             ``<level>.gds`` (the top's holds the slices)    the chip's GDS merge, DRC and LVS
-LEF abstract    ``<level>.lef``                                 the placer's and the router's LEF
-                                                                reader at the level above
-Liberty         ``<level>_slow.lib``, ``_typ``, ``_fast``       the timer at the level above
-Netlist         ``<level>.v``                                   flat timing, equivalence, simulation
-Parasitics      ``<level>.spef``                                flat timing
-Constraints     ``<level>.sdc``, the flow's after the tree      reference only
-==============  ==============================================  =====================================
+===========  =========================================  ==========================================
+View         File                                       Made by
+===========  =========================================  ==========================================
+GDS          ``<level>.gds`` (the top's holds the       the flow's merge of the routed level
+             slices)
+LEF          ``<level>.lef``                            the level's abstract from the routed
+                                                        database
+Liberty      ``<level>_slow.lib``, ``_typ``, ``_fast``  the timer from the routed database, one
+                                                        session for each corner
+Netlist      ``<level>.v``                              the flow's final netlist, without
+                                                        physical cells
+Parasitics   ``<level>_slow.spef``, ``_typ``,           extraction of the routed database, once
+             ``_fast``                                  for each corner
+Constraints  ``<level>.func.sdc``,                      each mode as sign-off reads it, written
+             ``<level>.shift.sdc``                      back by the timer as plain SDC
+===========  =========================================  ==========================================
 
 The abstract and the Liberty views are written from the routed database with
 its parasitics and clock tree. Each Liberty view comes from a session with only
 its corner's libraries loaded, because with several corners loaded the fast
 view takes the slow corner's clock-to-output delays and hides hold misses at
-the level above. The views' constraints have no driving cells, which the
-timing model would add to every arc, and leave ``scan_en`` and ``test_mode``
-free to keep the scan arcs. The slice's views hold setup and hold checks at every input but
-``fab_egr_sof``, which no logic reads, clock-to-output arcs, the clock's
-insertion delay and no combinational arc. Their source latency is zero.
+the level above. The constraints that these sessions read have no driving
+cells, which the timing model would add to every arc, and leave ``scan_en``
+and ``test_mode`` free to keep the scan arcs. The slice's Liberty views hold
+setup and hold checks at every input but ``fab_egr_sof``, which no logic
+reads, clock-to-output arcs, the clock's insertion delay and no combinational
+arc. The top's have no arc at ``ahb_htrans[0]``, which the AHB-Lite slave does
+not read because NONSEQ and SEQ differ only in bit 0. Their source latency is
+zero.
 
-The SDC in the views folder is the functional mode in the layout's variant.
-For timing, use the constraints of both modes that sign-off reads,
-``constraints/hxc_top.func.sdc`` and ``constraints/hxc_top.shift.sdc``. They
-source the sign-off command's SDC procedures, whose ``at_mean_arrival`` refers
-each port delay to the register nearest the mean arrival of its clock, so you
-need that installation, or a procedure of the same effect, to read them.
+ASAP7 has one set of extraction rules, with one model and no spread for
+process or temperature. The three parasitics files of a level are therefore
+the same extraction under three names, and their sums in the manifest are
+equal. Use them with the corner's Liberty, and note that no RC corner is
+modelled. The views' parasitics can differ from the flow's own final SPEF in
+where a few resistors are split at a pin, because that depends on the
+libraries that the session has loaded. The total capacitance of every net is
+the same in both.
+
+The constraints of each mode are read as sign-off reads them, after the tree
+with the slow and fast corners loaded, and written back by the timer. Every
+port delay then names the register nearest the mean clock arrival at both
+corners as its reference pin, so the files need none of the sign-off
+command's procedures that ``constraints/<level>.<mode>.sdc`` sources. The
+driving cells name no library, so that a file reads with any one corner
+loaded. The written files carry no comments: the reason for each exception
+stands in ``constraints/``.
+
+``make views-check`` reads every view back, each in a fresh session, and
+exits nonzero on any miss:
+
+===========  ================================================================
+View         Read back and confirmed
+===========  ================================================================
+LEF          in the router's LEF reader: one macro of class BLOCK named after
+             the level, its size equal to the routed die, one pin with a shape
+             for every port bit of the netlist view, with the same direction,
+             and the supply pins
+GDS          in KLayout: one top cell named after the level, within the die,
+             every cell with a layout but the SRAMs (which the kit draws
+             none of), and the top's eight slices
+Liberty      in the timer, under the netlist that instantiates the level (the
+             top's netlist for the slice, a wrapper for the top) with the
+             kit's Liberty and LEF: every instance links to the view, its pins
+             are the level's ports, and every pin has a timing arc unless the
+             level reads nothing from it
+SPEF         in the timer, under the level's netlist: no warning, and no
+             driver without parasitics that has a load
+SDC          in the timer, under the level's netlist, with each corner
+             loaded alone: no warning or error, and at least one clock
+===========  ================================================================
+
+Set ``VIEWS_BUILD`` to take the views from another build folder, as in
+``make views-write views-check VIEWS_BUILD=<folder>``. Neither target builds
+anything, so a missing view is a miss.
 
 Sign-off 03 timed the top on the slice's views. ``make views`` ran inside
 ``make signoff`` there, and its typical view of the top lacked the slices'
 timing (555 timing groups against 17,579 in the slow view), because the top
-took the slice's views at its slow and fast corners only. The top's
-typical corner now takes the slice's typical view; the views have not been
-written again since, nor read back in a fresh session.
+took the slice's views at its slow and fast corners only. The top's typical
+corner now takes the slice's typical view. No run record yet holds a ``make
+views-check`` of a committed build.
 
 =========  =================  ============================================================
 Corner     Conditions         Use
 =========  =================  ============================================================
-slow       SS, 0.63 V, 100 C  setup and hold with maximum RC, the 1.35 GHz target's corner
-typical    TT, 0.70 V, 25 C   setup and hold with nominal RC
-fast       FF, 0.77 V, 0 C    setup and hold with minimum RC
+slow       SS, 0.63 V, 100 C  setup and hold, the 1.35 GHz target's corner
+typical    TT, 0.70 V, 25 C   setup and hold
+fast       FF, 0.77 V, 0 C    setup and hold
 =========  =================  ============================================================
 
 Pins
@@ -372,7 +419,7 @@ requirements set out for sign-off:
 * The frozen RTL, constraints and flow scripts stay as they are, so that
   ``make`` rebuilds the frozen database of each level.
 * The change is a script that reads the level's routed database, makes the
-  change, places and routes incrementally and extracts again, as the top's
+  change, places and routes incrementally and extracts again, as each level's
   routed hold repair (``flow/common/route_eco.tcl``) does between
   ``global_route -start_incremental`` and ``-end_incremental``.
 * Any change to the RTL or the testbench is a patch under ``eco/``, which make
