@@ -51,3 +51,41 @@ $(REPORTS)/crossbar_faces.txt: $(RESULTS)/3_place.odb $(HERE)/crossbar_faces.tcl
 	  $(PNR) $(HERE)/crossbar_faces.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	@mv $@.log $@
 	@sed -n '/^crossbar_faces:/p; /^Total /p' $@
+
+# Timing of every bus at the slice pins of the routed top, one corner a
+# session, then merged with the routed lengths into one table
+PYTHON          ?= python3
+BUS_RESULTS     ?= $(RESULTS)
+BUS_SLICE_DEF   ?= $(abspath $(HERE)/../../build/hxc_slice/results/6_final.def)
+BUS_DIR         ?= $(BUILD)/busplan
+BUS_THREADS     ?= 2
+BUS_CORNER_slow := ss
+BUS_CORNER_fast := ff
+BUS_SLICE_LIB_slow = $(SLICE_LIB_SLOW)
+BUS_SLICE_LIB_fast = $(SLICE_LIB_FAST)
+
+# The slice keeps fab_egr_sof on the egress bus for its width and order but
+# reads it nowhere, so its view has no check there. The probe fails if a pin
+# named here has one.
+BUS_UNREAD_PINS ?= fab_egr_sof
+
+.PHONY: bus-timing bus-timing-slow bus-timing-fast
+bus-timing: bus-timing-slow bus-timing-fast
+	@echo "bus-timing: merging lengths and timing"
+	$(PYTHON) $(HERE)/bus_lengths.py $(BUS_RESULTS)/6_final.def --slice-def $(BUS_SLICE_DEF) \
+	  $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS)) \
+	  --timing $(BUS_DIR)/bus_timing_slow.txt --timing $(BUS_DIR)/bus_timing_fast.txt > $(BUS_DIR)/bus_table.txt
+	@echo "bus-timing: table in $(BUS_DIR)/bus_table.txt"
+
+bus-timing-slow bus-timing-fast: bus-timing-%:
+	@mkdir -p $(BUS_DIR)
+	@rm -f $(BUS_DIR)/bus_timing_$*.txt
+	$(PYTHON) $(HERE)/bus_lengths.py --list-buses > $(BUS_DIR)/buses.txt
+	@echo "$@: log in $(BUS_DIR)/$@.log"
+	CORNER=$(BUS_CORNER_$*) LIB_FILES="$(filter-out %/hxc_slice_$*.lib,$(KIT_LIB_FILES_$*))" \
+	SLICE_LIB=$(BUS_SLICE_LIB_$*) ODB=$(BUS_RESULTS)/6_final.odb SPEF=$(BUS_RESULTS)/6_final.spef \
+	SDC_FILE=$(REPO)/constraints/hxc_top.func.sdc BUS_LIST=$(BUS_DIR)/buses.txt UNREAD_PINS='$(BUS_UNREAD_PINS)' \
+	REPORT=$(BUS_DIR)/bus_timing_$*.txt \
+	  $(OPENROAD_EXE) -no_init -threads $(BUS_THREADS) -exit $(HERE)/bus_timing.tcl > $(BUS_DIR)/$@.log 2>&1 \
+	  || (grep '^bus_timing:\|^fault:' $(BUS_DIR)/$@.log | tail -25; exit 1)
+	@grep '^bus_timing: corner' $(BUS_DIR)/bus_timing_$*.txt

@@ -500,6 +500,7 @@ def measure(nets, k, bus, direction, members, boxes, spine, west, east, budget, 
         "places": dict(places),
         "inner": boxes[k][1] == spine[1] or boxes[k][3] == spine[0],
         "layers": dict(layers),
+        "pins": list(members),
     }
 
 
@@ -590,14 +591,158 @@ def layer_text(layers):
     return " ".join(f"{layer} {100 * value / total:.0f}%" for layer, value in ordered if value > 0)
 
 
+# Timing of each bus pin, from the probe's reports
+
+def read_timing(path):
+    say(f"reading the bus timing {path}")
+    pins = {}
+    corner = None
+    finished = False
+    for number, text in enumerate(Path(path).read_text().splitlines(), 1):
+        if text.startswith("bus_timing: "):
+            finished = "result=done" in text.split()
+            continue
+        if not text.startswith("bus_pin: "):
+            continue
+        fields = dict(item.split("=", 1) for item in text.split()[1:])
+        try:
+            key = (int(fields["slice"]), fields["pin"])
+            values = {name: float(fields[name]) for name in
+                      ("slew", "slew_limit", "station_slew", "station_slew_limit", "cap_slack")}
+            # A pin that the slice never reads has no check, and the probe says so
+            for name in ("setup", "hold"):
+                values[name] = None if fields[name] == "unread" else float(fields[name])
+        except (KeyError, ValueError) as error:
+            raise Fault(f"{path} line {number}: unreadable pin row ({error})")
+        values["bus"] = fields["bus"]
+        if corner not in (None, fields["corner"]):
+            raise Fault(f"{path} mixes corners {corner} and {fields['corner']}")
+        corner = fields["corner"]
+        if key in pins:
+            raise Fault(f"{path}: slice {key[0]} pin {key[1]} is given twice")
+        pins[key] = values
+    if not finished:
+        raise Fault(f"{path} has no finished summary line, so the probe failed or stopped")
+    if not pins:
+        raise Fault(f"{path} holds no pin")
+    say(f"{path}: corner {corner}, {len(pins)} pins")
+    return corner, pins
+
+
+def match_timing(rows, corner, pins, path):
+    expected = {(row["slice"], pin): row["bus"] for row in rows for pin in row["pins"]}
+    missing = [key for key in expected if key not in pins]
+    extra = [key for key in pins if key not in expected]
+    moved = [key for key in expected if key in pins and pins[key]["bus"] != expected[key]]
+    for name, found in (("has no timing", missing), ("is in no bus of the DEF", extra), ("is in another bus", moved)):
+        if found:
+            sample = ", ".join(f"slice {k} {pin}" for k, pin in found[:5])
+            raise Fault(f"{path} ({corner}): {len(found)} pins: {name}, such as {sample}")
+
+
+def worst(pins, keys, name, pick):
+    values = [pins[key][name] for key in keys if pins[key][name] is not None]
+    return pick(values) if values else None
+
+
+def print_timing(rows, timing, budget):
+    slow = timing["SS"]
+    fast = timing["FF"]
+
+    def keys(bus, inner):
+        return [(row["slice"], pin) for row in rows if row["bus"] == bus and row["inner"] == inner
+                for pin in row["pins"]]
+
+    def slew_at(pins, chosen):
+        return max(max(pins[key]["slew"], pins[key]["station_slew"]) for key in chosen)
+
+    def slew_slack(pins, chosen):
+        return min(min(pins[key]["slew_limit"] - pins[key]["slew"],
+                       pins[key]["station_slew_limit"] - pins[key]["station_slew"]) for key in chosen)
+
+    print(f"Routed bus table: lengths as above (over {budget:.0f} um counted), worst setup slack at SS, worst hold")
+    print("slack at FF, each for the inner and the outer row, and the worst slew at SS at the slice pin or the")
+    print("station register's pin, with the least slack against that pin's limit (slack and slew in ps)")
+    print()
+    columns = ["Bus", "Bits", "Inner mean", "Inner max", "Outer mean", "Outer max", f"Over {budget:.0f}",
+               "Main layers", "Setup SS inner", "Setup SS outer", "Hold FF inner", "Hold FF outer", "Slew SS",
+               "Slew slack SS"]
+    table = []
+    for bus, _, _ in BUSES:
+        mine = [row for row in rows if row["bus"] == bus]
+        inner = [row for row in mine if row["inner"]]
+        outer = [row for row in mine if not row["inner"]]
+        layers = defaultdict(float)
+        for row in mine:
+            for layer, value in row["layers"].items():
+                layers[layer] += value
+        everyone = keys(bus, True) + keys(bus, False)
+        table.append([bus, str(mine[0]["bits"]), mean_text(inner), max_text(inner), mean_text(outer),
+                      max_text(outer), str(sum(row["over"] for row in mine)), main_layers(layers),
+                      slack_text(worst(slow, keys(bus, True), "setup", min)),
+                      slack_text(worst(slow, keys(bus, False), "setup", min)),
+                      slack_text(worst(fast, keys(bus, True), "hold", min)),
+                      slack_text(worst(fast, keys(bus, False), "hold", min)),
+                      f"{slew_at(slow, everyone):.1f}", f"{slew_slack(slow, everyone):.1f}"])
+    print_rst(columns, table)
+    print()
+
+    print("Bus timing by row and corner: worst setup and hold slack, worst slew at the slice pin and at the")
+    print("station register's pin, and the least capacitance slack (fF) of the drivers on the worst setup path")
+    print()
+    columns = ["Bus", "Row", "Corner", "Setup", "Hold", "Slew slice pin", "Slew station", "Slew slack",
+               "Cap slack"]
+    table = []
+    for bus, _, _ in BUSES:
+        for inner in (True, False):
+            chosen = keys(bus, inner)
+            for corner, pins in (("SS", slow), ("FF", fast)):
+                table.append([bus, "inner" if inner else "outer", corner,
+                              slack_text(worst(pins, chosen, "setup", min)),
+                              slack_text(worst(pins, chosen, "hold", min)),
+                              f"{worst(pins, chosen, 'slew', max):.1f}",
+                              f"{worst(pins, chosen, 'station_slew', max):.1f}",
+                              f"{slew_slack(pins, chosen):.1f}",
+                              f"{worst(pins, chosen, 'cap_slack', min):.1f}"])
+    print_rst(columns, table)
+
+    unread = sorted({(pins[key]["bus"], key[1]) for pins in (slow, fast) for key in pins if pins[key]["setup"] is None})
+    if unread:
+        print()
+        print("Pins without a check, which the slice does not read: "
+              + ", ".join(f"{pin} ({bus})" for bus, pin in unread))
+
+
+def slack_text(value):
+    return "-" if value is None else f"{value:+.1f}"
+
+
+def main_layers(layers):
+    # Layers with a tenth of the bus's wire or more
+    total = sum(layers.values()) or 1.0
+    ordered = sorted(layers.items(), key=lambda item: -item[1])
+    shown = [(layer, value) for layer, value in ordered if value >= 0.1 * total] or ordered[:1]
+    return " ".join(f"{layer} {100 * value / total:.0f}%" for layer, value in shown)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("def_file", metavar="DEF", nargs="?")
     parser.add_argument("--lef", action="append", help="LEF files, tech first (default: the kit and the slice abstract)")
     parser.add_argument("--mode", choices=("auto", "placed", "routed"), default="auto")
     parser.add_argument("--slice-def", help="routed slice DEF to check for feedthroughs")
     parser.add_argument("--budget", type=float, default=200.0, help="length in um above which a bit is counted")
+    parser.add_argument("--timing", action="append", default=[],
+                        help="bus timing report of one corner (flow/hxc_top/bus_timing.tcl), to merge with the lengths")
+    parser.add_argument("--list-buses", action="store_true", help="print the bus table for the timing probe and stop")
     args = parser.parse_args()
+
+    if args.list_buses:
+        for bus, direction, prefixes in BUSES:
+            print(bus, direction, *prefixes)
+        return 0
+    if args.def_file is None:
+        parser.error("a DEF is needed")
 
     try:
         # Read the LEFs and the DEF
@@ -650,6 +795,17 @@ def main():
         if args.slice_def:
             joined = check_slice_def(args.slice_def, macros, lef_vias)
             faults.extend(f"slice net {net} joins two ports" for net in joined[:10])
+
+        # Match every bus pin to its timing at each corner
+        timing = {}
+        for path in args.timing:
+            corner, pins = read_timing(path)
+            if corner in timing:
+                raise Fault(f"corner {corner} is given twice")
+            match_timing(rows, corner, pins, path)
+            timing[corner] = pins
+        if timing and sorted(timing) != ["FF", "SS"]:
+            raise Fault(f"the routed table needs the timing of SS and FF, not of {', '.join(sorted(timing))}")
     except Fault as fault:
         say(f"FAIL: {fault}")
         return 1
@@ -658,6 +814,9 @@ def main():
         return 1
 
     print_table(rows, routed, args.def_file, digest, args.budget)
+    if timing:
+        print()
+        print_timing(rows, timing, args.budget)
     if faults:
         for fault in faults[:20]:
             say(f"fault: {fault}")
