@@ -17,7 +17,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(REPO, "tests", "scan"))
 
 from chains import Design  # noqa: E402
-from netlist import NetlistError, read_models, read_netlist  # noqa: E402
+from netlist import NetlistError, read_models, read_netlist, write_models  # noqa: E402
 
 SCRIPT = "tests/latency/bench_run.py"
 STAGE = re.compile(r"^(\d_\w+)\.v$")
@@ -124,27 +124,10 @@ def write_cell_models(netlists, model_paths, macro_paths, top, path):
     for cell in used:
         design.model(cell)
 
-    texts = {}
-    primitives = {}
-    for source in model_paths:
-        with open(source) as handle:
-            text = handle.read()
-        for match in re.finditer(r"^\s*module\s+(\w+).*?^\s*endmodule\b", text, re.S | re.M):
-            texts.setdefault(match.group(1), (match.group(0), source))
-        for match in re.finditer(r"^\s*primitive\s+(\w+).*?^\s*endprimitive\b", text, re.S | re.M):
-            primitives.setdefault(match.group(1), match.group(0))
-    with open(path, "w") as out:
-        out.write(f"// Cell models of the netlists, written by {SCRIPT}\n")
-        out.write("`timescale 1ns/10ps\n`celldefine\n")
-        for cell in used:
-            source = design.derived.get(cell, cell)
-            text, origin = texts[source]
-            if source != cell:
-                text = re.sub(rf"\bmodule\s+{source}\b", f"module {cell}", text, count=1)
-            out.write(f"\n// {cell} from {os.path.basename(origin)}\n{text}\n")
-        out.write("`endcelldefine\n")
-        for name, text in sorted(primitives.items()):
-            out.write(f"\n{text}\n")
+    written = write_models(used, design.derived, model_paths, path,
+                           f"Cell models of the netlists, written by {SCRIPT}")
+    if written != set(used):
+        raise Failure(f"no kit model for {', '.join(sorted(set(used) - written)[:5])}")
     instances = sum(len(m.instances) for m in modules.values())
     say(f"{len(used)} cell models in {path}, {len(design.derived)} taken from the RVT model of the same cell, "
         f"{len(modules)} modules, {instances} instances")

@@ -329,3 +329,34 @@ def module_model(module):
         if name in module.ranges:
             model.ranges[name] = module.ranges[name]
     return model
+
+
+# Write the kit models of the cells named, each derived cell from the model
+# of its source cell under its own name, and return the cells written
+def write_models(cells, derived, model_paths, path, title):
+    texts = {}
+    primitives = {}
+    for source in model_paths:
+        with open(source) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^\s*module\s+(\w+).*?^\s*endmodule\b", text, re.S | re.M):
+            texts.setdefault(match.group(1), (match.group(0), source))
+        for match in re.finditer(r"^\s*primitive\s+(\w+).*?^\s*endprimitive\b", text, re.S | re.M):
+            primitives.setdefault(match.group(1), match.group(0))
+    written = []
+    with open(path, "w") as out:
+        out.write(f"// {title}\n")
+        out.write("`timescale 1ns/10ps\n`celldefine\n")
+        for cell in cells:
+            source = derived.get(cell, cell)
+            if source not in texts:
+                continue
+            text, origin = texts[source]
+            if source != cell:
+                text = re.sub(rf"\bmodule\s+{source}\b", f"module {cell}", text, count=1)
+            out.write(f"\n// {cell} from {origin.rsplit('/', 1)[-1]}\n{text}\n")
+            written.append(cell)
+        out.write("`endcelldefine\n")
+        for name, text in sorted(primitives.items()):
+            out.write(f"\n{text}\n")
+    return set(written)

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from chains import (Design, clock_gates, clock_source, count_scan_flops, other_sequential,  # noqa: E402
                     path_name, trace_chain)
-from netlist import NetlistError, read_models, read_netlist  # noqa: E402
+from netlist import NetlistError, read_models, read_netlist, write_models  # noqa: E402
 
 SCRIPT = "tests/scan/scan_shift.py"
 
@@ -56,32 +56,8 @@ def read_shift_sdc(path):
 # Write the cell models that the netlists use, taking an LVT or SLVT cell
 # from the RVT model of the same function
 def write_cell_models(design, model_paths, path):
-    texts = {}
-    primitives = {}
-    for source in model_paths:
-        with open(source) as handle:
-            text = handle.read()
-        for match in re.finditer(r"^\s*module\s+(\w+).*?^\s*endmodule\b", text, re.S | re.M):
-            texts.setdefault(match.group(1), (match.group(0), source))
-        for match in re.finditer(r"^\s*primitive\s+(\w+).*?^\s*endprimitive\b", text, re.S | re.M):
-            primitives.setdefault(match.group(1), match.group(0))
-    written = []
-    with open(path, "w") as out:
-        out.write(f"// Cell models for the scan shift simulation, written by {SCRIPT}\n")
-        out.write("`timescale 1ns/10ps\n`celldefine\n")
-        for cell in sorted(design.cells_used()):
-            source = design.derived.get(cell, cell)
-            if source not in texts:
-                continue
-            text, origin = texts[source]
-            if source != cell:
-                text = re.sub(rf"\bmodule\s+{source}\b", f"module {cell}", text, count=1)
-            out.write(f"\n// {cell} from {os.path.basename(origin)}\n{text}\n")
-            written.append(cell)
-        out.write("`endcelldefine\n")
-        for name, text in sorted(primitives.items()):
-            out.write(f"\n{text}\n")
-    return set(written)
+    return write_models(sorted(design.cells_used()), design.derived, model_paths, path,
+                        f"Cell models for the scan shift simulation, written by {SCRIPT}")
 
 
 # Trace every chain and hold the result to the plan
