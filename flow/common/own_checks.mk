@@ -67,6 +67,7 @@ $(FLAT_RUNS): flat-timing-%: $(FLAT_TOP_INPUTS)
 	SDC_FILE=$(OWN_REPO)/constraints/hxc_top.$(word 2,$(subst -, ,$*)).sdc REPORT=$(FLAT)/$@.txt \
 	  $(FLAT_PNR) $(OWN_CHECKS_DIR)/flat_timing.tcl > $(FLAT)/$@.log 2>&1 || (tail -20 $(FLAT)/$@.log; exit 1)
 	@grep '^flat:' $(FLAT)/$@.txt
+	@grep -q '^flat:.* result=met$$' $(FLAT)/$@.txt || { echo "$@: FAIL, timing not met"; exit 1; }
 
 # The same timing of the slice alone
 SLICE_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,slice-timing-$(corner)-$(mode)))
@@ -80,6 +81,7 @@ $(SLICE_RUNS): slice-timing-%:
 	SDC_FILE=$(OWN_REPO)/constraints/hxc_slice.$(word 2,$(subst -, ,$*)).sdc REPORT=$(FLAT)/$@.txt \
 	  $(FLAT_PNR) $(OWN_CHECKS_DIR)/flat_timing.tcl > $(FLAT)/$@.log 2>&1 || (tail -20 $(FLAT)/$@.log; exit 1)
 	@grep '^flat:' $(FLAT)/$@.txt
+	@grep -q '^flat:.* result=met$$' $(FLAT)/$@.txt || { echo "$@: FAIL, timing not met"; exit 1; }
 
 # Skew between stations and slice port registers, on the slice alone and flat
 PORT_SKEW_RUNS := $(foreach level,slice top,$(foreach corner,ss ff,port-skew-$(level)-$(corner)))
