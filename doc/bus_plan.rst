@@ -11,7 +11,9 @@ whichever row its slices sit in. The outer-row slices have longer wires, not
 more registers.
 
 The lengths on this page come from ``flow/hxc_top/bus_lengths.py``, which you
-can run on any placed or routed top DEF (see Measuring the buses).
+can run on any placed or routed top DEF, and the slack and slew from
+``flow/hxc_top/bus_timing.tcl`` on the routed top (see Measuring the
+buses).
 
 Where the buses run
 -------------------
@@ -201,9 +203,9 @@ Each bus has exactly one station for each slice, in the band under that
 slice's column, so the command, egress and marker stations are under the
 target column and the data, calendar, notice, credit and response stations
 under the source column. The reset has a centre station and one column
-station for each slice. The column stations are not fenced into the bands.
-As placed, those of slices 0, 6 and 7 are in the row channels and the others
-in the spine.
+station for each slice. The column stations are not fenced into the bands,
+and the placer puts them in the row channels or the spine, which can differ
+from one build to the next.
 
 Inside a band, each station register stands under the slice pin that it
 serves (``flow/hxc_top/stations.tcl``). After the first global placement the
@@ -218,6 +220,11 @@ drove up to 200 um of the band, which broke the slew limit on inner slices
 too (``fab_egr_data`` of slices 2 to 4, up to 0.374 ns). With the stations
 under their pins, the long run along the band lies between the station and
 the spine's own register, on a net that timing repair may buffer.
+
+The calendar, notice and credit stations are the exception. Their registers
+sit behind a gate, which the script does not trace through, so the placer
+leaves them near the arbiter and the scheduler, up to about 200 um from
+their pins, and those hops are the long ones in the routed table below.
 
 Repeaters
 ~~~~~~~~~
@@ -266,45 +273,54 @@ pin on its north or east edge. This was checked three ways:
 Wire lengths
 ------------
 
-Each figure is the wire from the station register to the slice pin, added
-over the nets of the hop (through its inverter or gate and the buffers after
-it), as a Steiner estimate on the placed top. The branch to the next scan flop
-is left out. Inner is slices 2 to 5 and outer slices 0, 1, 6 and 7. The
-specification budgets a station-to-slice hop at about 200 um of M7, and the
-last column counts the bits over it. The figures are from bus lengths 01
-(runs/), on the placed top with 15 um edge strips.
+Each length is the routed wire from the station register to the slice pin,
+added over the nets of the hop (through its inverter or gate and the
+buffers after it), with the branch to the next scan flop. Inner is slices 2
+to 5 and outer slices 0, 1, 6 and 7. The specification budgets a
+station-to-slice hop at about 200 um of M7, and "Over 200" counts the bits
+longer than that. Main layers are those that carry a tenth or more of the
+bus's wire. The slack columns give the worst setup slack at SS and the worst
+hold slack at FF of any path through a slice pin of the bus, and the slew
+column the worst slew at SS at the slice pin or at its station register's
+pin. Lengths are in um, slack and slew in ps. The figures are from bus
+lengths 03 (runs/), on the top that sign-off 05 judged (commit d6b6578),
+with the flow's extracted parasitics and propagated clocks.
 
-===============  ====  ==========  =========  ==========  =========  ========
-Bus              Bits  Inner mean  Inner max  Outer mean  Outer max  Over 200
-                       (um)        (um)       (um)        (um)       um
-===============  ====  ==========  =========  ==========  =========  ========
-command          11    69.6        129.3      255.6       274.4      44
-read_data        289   36.1        119.1      191.1       286.8      587
-egress_data      290   150.0       219.5      167.5       377.7      116
-calendar         17    37.9        50.6       188.8       223.9      18
-notices          8     168.1       216.1      262.9       319.6      35
-credits          1     170.9       191.7      258.7       279.7      4
-config_request   44    34.4        59.5       161.0       182.9      0
-config_response  34    25.3        58.7       167.7       194.6      0
-frame            3     24.6        27.2       177.0       240.0      1
-reset            1     32.8        51.7       83.5        182.9      0
-===============  ====  ==========  =========  ==========  =========  ========
+===============  ====  ==========  =========  ==========  =========  ========  ===========================  ==============  ==============  =============  =============  =======
+Bus              Bits  Inner mean  Inner max  Outer mean  Outer max  Over 200  Main layers                  Setup SS inner  Setup SS outer  Hold FF inner  Hold FF outer  Slew SS
+===============  ====  ==========  =========  ==========  =========  ========  ===========================  ==============  ==============  =============  =============  =======
+command          11    6.9         28.6       132.6       148.0      0         M7 89%                       +325.4          +214.0          +58.4          +96.5          197.2
+read_data        289   4.4         130.4      128.6       288.9      4         M7 90%                       +207.6          +178.3          +5.8           +26.3          258.8
+egress_data      290   11.8        259.5      139.5       412.9      17        M7 82%                       +282.8          +189.6          +53.3          +93.1          199.4
+calendar         17    41.9        73.8       190.5       227.4      26        M7 49% M6 24% M5 11%         +293.9          +274.9          +34.1          +61.8          83.3
+notices          8     162.1       226.7      285.6       360.0      41        M6 41% M7 23% M4 15%         +257.4          +209.8          +70.2          +89.7          198.9
+credits          1     162.5       201.5      274.2       347.3      5         M6 37% M7 24% M4 20%         +334.7          +279.8          +74.4          +96.1          168.8
+config_request   44    7.9         36.6       134.8       156.6      0         M7 86%                       +278.6          +190.1          +59.9          +102.1         199.0
+config_response  34    8.8         52.3       130.4       194.6      0         M7 87%                       +284.5          +302.1          +7.2           +25.8          98.0
+frame            3     4.9         10.2       132.1       137.5      0         M7 91%                       +303.7          +260.5          +63.0          +95.9          192.7
+reset            1     64.4        124.7      96.6        180.0      0         M7 39% M2 22% M6 14% M3 11%  +159.8          +186.0          +88.3          +74.8          68.9
+===============  ====  ==========  =========  ==========  =========  ========  ===========================  ==============  ==============  =============  =============  =======
 
-805 of the 5,584 bits are longer than 200 um. All the command bits of the
-outer row are, and about half of the outer row's read data, because their
-stations sit near the spine's centre while their pins lie 63 to 199 um from
-the line edge. The outer row's egress stations sit near their pins, so its
-long egress hops are the few stations that the placer left near the centre.
-Notices and credits are long in both rows, because their pins are at the
-line edge and their stations near the scheduler. Placement timing at the slow
-corner has no failing path on these hops (WNS 0, worst path +5.2 ps in the
-scheduler), with placement parasitics and ideal clocks. Whether the stations
-must be held nearer their pins is decided on the routed top, with extracted
-parasitics.
+93 of the 5,584 bits are longer than 200 um, against 805 in the placed
+estimate of bus lengths 01, which was made before the stations were placed
+under their pins. The outer slices' command, read data, egress
+data, configuration and frame buses run 82 to 91% of their wire on M7, as
+planned. The arrival notices, credits and calendar entries are the long
+ones, up to 360 um, and run along the spine on M6. Their station registers
+sit behind a gate, which the station placement does not trace through, so
+they stay near the scheduler and the arbiter rather than under their pins.
 
-Routed lengths and the layers each bus uses come from the same script on the
-routed top (``6_final.def``), which does not exist yet. Until then the layers
-above are the plan.
+Every bus meets its checks with room. The least setup slack is +159.8 ps
+(``rst_core_n`` of slice 4) and the least hold slack +5.8 ps (read data of
+the inner row, where the slice's port register drives the station with no
+repeater). Sign-off's own extraction leaves less on that bus: the top's
+least hold slack there, +0.8 ps at FF, is on slice 2's read data into its
+data station (sign-off 05). The worst slew is 258.8 ps, at the data station's clock gate
+enable driven by ``fab_rd_valid`` of slice 6, which leaves 61.2 ps under the
+320 ps limit. The least capacitance slack on the drivers of these paths is
+20.6 fF, and no fanout limit is set. ``fab_egr_sof`` has no check, because
+the slice reads it nowhere (see the integration notes, Views). Bus lengths 03 gives
+the same figures for each row and corner.
 
 TDM latency
 -----------
@@ -315,17 +331,23 @@ egress. Each adds one station and one slice edge register, so every pair has
 the eleven registers of the specification's TDM read pipeline, from the
 arbiter's grant to the egress output register.
 
-========================================  =====  ===========
-Figure                                    Limit  Simulated
-========================================  =====  ===========
-Latency, every bank-egress pair (cycles)  11     10
-Spread over the 64 pairs, with and        0      0
+========================================  =====  ======  ==================
+Figure                                    Limit  RTL     Final netlists of
+                                                         both levels
+========================================  =====  ======  ==================
+Latency, every bank-egress pair (cycles)  11     10      10
+Spread over the 64 pairs, with and        0      0       0
 without cell load (cycles)
-========================================  =====  ===========
+========================================  =====  ======  ==================
 
 The testbench measures both from the ports (``FIGURE tdm_latency_cycles``
-and ``FIGURE tdm_latency_spread_cycles``) in bench 01 (runs/). Each of the 64
-pairs took 10 cycles. The run record TDM latency per pair lists them one by one.
+and ``FIGURE tdm_latency_spread_cycles``). At RTL, each of the 64 pairs took
+10 cycles in bench 01 and in the run record TDM latency 01, which lists them
+one by one. ``make latency-gates`` runs the same workload on the final
+netlists of both levels, the top's with the slice's in each partition, from
+X and without timing, and lists every pair at RTL and on the netlists side
+by side (TDM latency 02, on the build that sign-off 05 judged). Every pair
+took 10 cycles there too, with and without cell load.
 The spare cycle leaves room for one more station on one of the three hops,
 added for every slice alike, should routed timing need it.
 
@@ -377,15 +399,38 @@ can't be located, a pin reaches anything but its own station, a repeater is
 over a slice, a bus net reaches a second slice, or a net of the slice DEF
 joins two ports.
 
+The routed table above comes from one make target, which times the routed
+top at SS and at FF, each corner in its own session, and then runs the
+script with both reports (``--timing``) to merge length and timing:
+
+.. code-block:: sh
+
+   make -C flow/hxc_top bus-timing
+
+The timing probe takes the bus table from the script (``--list-buses``), so
+both group the pins alike. For every slice pin of every bus it reports the
+worst setup and hold slack through the pin, the slew at the pin and at the
+station register's pin, and the least capacitance slack of the drivers on
+its worst path. It writes ``build/hxc_top/busplan/bus_timing_slow.txt`` and
+``bus_timing_fast.txt``, and the merged tables go to ``bus_table.txt`` in the
+same folder. To measure another build, give ``BUS_RESULTS``,
+``BUS_SLICE_DEF`` and the slice views (``SLICE_LEF``, ``SLICE_LIB_SLOW``,
+``SLICE_LIB_FAST``) on the command line. The target reads the results and
+rebuilds none of them.
+
+The probe exits 1 when a pin of the bus list is missing on a slice, a pin is
+unconstrained, a pin named in ``BUS_UNREAD_PINS`` has a check after all, a
+pin's worst path reaches no station of its own slice, a slew or capacitance
+limit can't be found, or a fabric pin is in no bus. The merge exits 1 when
+a report did not finish, or a bus pin of the DEF lacks timing at either
+corner.
+
 What is not checked yet
 -----------------------
 
-The lengths above are estimates from the placed top. The routed top (bus
-lengths 02, on the top of flow run 21) runs 83 to 91% of the outer slices'
-command, read data, egress data and configuration wire on M7, as planned,
-and its longest hops are the arrival notices (up to 373 um) and the calendar
-entries (up to 225 um) along the spine's M6 band. Every hop passes setup and
-hold at sign-off on that top, and slew in sign-off 03. This page does not
-yet give each bus's routed length, worst slack and slew in its own table.
-The station-to-slice skew limit of 20 ps is not met (60.6 ps at SS on run
-21, the project's port-skew check).
+The routed table rests on the flow's own extraction, not on the fresh one of
+sign-off, and times each slice as its Liberty view, so a path inside the
+slice is the view's arc. Only the functional mode is timed, at SS and FF.
+Crosstalk is not analysed. The station-to-slice skew limit of 20 ps is not
+met (50.6 ps at SS and 35.9 ps at FF on the same build, the project's
+port-skew check in sign-off 05).
