@@ -251,66 +251,24 @@ check, and the functional mode cuts the scan inputs within each clock and the
 core chains' scan outputs.
 
 A Liberty view shows a level at its ports only. The paths inside it are timed
-at its own sign-off (the slice: +21.1 ps setup, +4.1 ps hold, Sign-off 03). The run records name these effects, which the views cannot show:
+at its own sign-off (the slice: +27.0 ps setup, +10.7 ps hold, Sign-off 05).
+The run records name these effects, which the views cannot show:
 
 ==================================  ===============================================  ===============
 Effect                              Figure                                           Run record
 ==================================  ===============================================  ===============
-``ing_valid``, whose logic inside   hold -1.75 ps at FF on ``ing6_valid`` with the   Top IR drop
-the slice takes 89 ps more than     slices' clock pins balanced (run 21); -10.2 ps
-the data pins'                      setup and -3.9 ps hold before (Sign-off 03)
-Station to slice port register      60.6 ps at SS and 24.4 ps at FF against 20 ps    Top IR drop
-skew                                (run 21)
-Slice fabric port registers         spread over 22.0 ps at SS                        pending row
-Line outputs of slices 5 and 3,     -11.6 ps at SS, where the views give +74.7 ps    Top IR drop
-timed flat                          on the same layout (run 21)
-Hold inside a slice                 +5.7 ps at SS and +4.0 ps at FF, so the slice    Top route 02
-                                    repairs hold to 6 ps
+``ing_valid``, whose logic inside   met at the top (+1.8 ps setup, +0.8 ps hold),    Sign-off 05
+the slice takes 89 ps more than     because the slice asks more hold and a later
+the data pins'                      arrival of it than the budget
+Station to slice port register      50.6 ps at SS and 35.9 ps at FF against 20 ps    Sign-off 05
+skew
+Slice fabric port registers         spread over 20.2 ps at SS                        Sign-off 05
+Line outputs, timed flat            -27.4 ps at SS on 124 outputs, where the top     Flat timing 02
+                                    on the views gives +4.4 ps on the worst
+Hold, timed flat                    +8.7 ps at SS and -0.5 ps at FF on               Sign-off 05
+                                    ``ing1_data[249]``, a line input, with the
+                                    slice's 6 ps repair margin
 ==================================  ===============================================  ===============
-
-``make flat-timing`` times both netlists flat with each slice's parasitics
-under its instance, and ``make port-skew`` measures the station skew.
-
-Supply connection
------------------
-
-The block has one supply pair, VDD and VSS. Each slice's supply pins are 19
-M6 straps of each rail across its whole width, 0.288 um wide at a 5.76 um
-pitch. The top joins them through M7 and brings the supply down from M8 and
-M9, which carry nothing else:
-
-=====  ==========  =================================================================
-Layer  Direction   Straps
-=====  ==========  =================================================================
-M7     vertical    pairs 0.544 um wide and 0.192 um apart, VSS first, every 10.986
-                   um, with one pair just west of each slice column's centre line
-                   and a second just east of it
-M8     horizontal  1.5 um wide and 1.0 um apart, each rail every 5.0 um, VDD first,
-                   118 of each rail, running to the west and east die edges
-M9     vertical    as M8, 113 of each rail, running to the north and south edges
-=====  ==========  =================================================================
-
-The M8 and M9 straps run to the die edge because the outer pads come within a
-few um of it, and their ends are the top's supply pins. The bumps are 16 um
-pads, 50 um apart for each rail, the two rails offset by half a pitch both
-ways, 132 of each rail in 11 columns and 12 rows:
-
-======  ===========================  ===========================
-Rail    Columns, x (um)              Rows, y (um)
-======  ===========================  ===========================
-VDD     33.867 + 50 i, i = 0 to 10   24.08 + 50 j, j = 0 to 11
-VSS     58.867 + 50 i, i = 0 to 10   49.08 + 50 j, j = 0 to 11
-======  ===========================  ===========================
-
-Three M9 straps of VDD and four of VSS lie under each pad of their rail, and
-the drop analysis spreads each bump over them. It feeds each slice's current
-into the middle of the slice's M6 supply pins, on its centre line, so the bump
-columns stand a quarter pitch from the centre lines of the two slice columns
-(x = 146.367 and 421.011 um), and both rails reach every slice over about the
-same length of M8 (the specification's Power section). In the west column VDD
-stands 12.5 um west of the centre line and VSS 12.5 um east. In the east
-column, 274.644 um further on, VSS stands 12.14 um west and VDD 12.86 um east.
-If the chip's bumps stand elsewhere, the top's drop must be analysed again.
 
 The static drop limit of 3% is shared, 0.5% inside each slice and 2.5% at the
 top, because the two drops add. The figures are percentages of 0.7 V:
@@ -318,12 +276,12 @@ top, because the two drops add. The figures are percentages of 0.7 V:
 =================================  ==========================================  =====  ===============
 Level and grid                     Drop                                        Limit  Run record
 =================================  ==========================================  =====  ===============
-Slice                              0.27% (1.89 mV)                             0.5%   Sign-off 03
+Slice                              0.28% (1.94 mV)                             0.5%   Sign-off 05
 Top, first grid (M7 every 10.83    4.70% on VDD (32.9 mV), 4.69% on VSS        2.5%   Sign-off top 02
 um, bumps centred on the die)      (32.8 mV)
 Top, committed grid, trial         2.35% on VDD (16.5 mV), and 2.25% on VSS    2.5%   Top IR drop
 analysis with sign-off's sources   (15.8 mV) in trial e5 of the same grid
-Top, committed grid, sign-off      2.35% on VDD (16.5 mV), 2.28% on VSS (16.0  2.5%   Sign-off 03
+Top, committed grid, sign-off      2.35% on VDD (16.5 mV), 2.28% on VSS (15.9  2.5%   Sign-off 05
                                    mV)
 =================================  ==========================================  =====  ===============
 
@@ -453,33 +411,35 @@ The SRAM macros have typical timing views only, so every path through them is
 an estimate, derated 10% each way at every corner. Their power is the
 requirements' estimate of 3 mW for each 256x128 and 1 mW for each 256x32
 macro (30 mW for the 14 macros of a slice), which sign-off adds to each
-macro's own figure. The slice's 95.2 mW at the workload (Sign-off 03) and
-every drop figure above rest on it. The top's slack at sign-off is timed on
-the slice's views, not flat, and is an estimate too.
+macro's own figure. The slice's 95.1 mW and the top's 786.9 mW at the
+workload (Sign-off 05) and every drop figure above rest on it. The top's
+slack at sign-off is timed on the slice's views, not flat, and is an
+estimate too.
 
-The slice is signed off (SIGNOFF PASS, Sign-off 03, from a clean checkout).
-The top is not: its whole run in Sign-off 03 passed every group but slack,
-which missed on three line-input endpoints, and the flow steps committed
-after it leave one (hold -1.75 ps on ``ing6_valid``), judged by ``--only
-slack,electrical`` and not yet by a whole run. DRC judged 65 of the slice's
-324 windows in one draw, and 719 of the top's 3,591 in each of two draws. ASAP7 has no LVS deck, so LVS traced the metal to the cells'
-pins without extracting devices, and the SRAMs are black boxes in DRC and LVS.
-The antenna check did not apply in either whole run.
+Both levels are signed off: SIGNOFF PASS for each in Sign-off 05, one run
+of ``make signoff`` from a clean checkout. DRC judged 65 of the slice's 324
+windows and 719 of the top's 3,591 in that run, and 719 of the top's in a
+second draw of an earlier layout (Sign-off 03). ASAP7 has no LVS deck, so
+LVS traced the metal to the cells' pins without extracting devices, and the
+SRAMs are black boxes in DRC and LVS. The antenna check did not apply in
+either whole run. The top's setup and hold margins at sign-off are thin
+(+1.8 ps at SS on the line input ``ing7_data[76]``, and +0.8 ps at FF on
+slice 2's read data into its station).
 
-Every row of ``signoff/pending``:
+Every row of ``signoff/pending``, each a project check that is not met:
 
 =========================  ============================================  ======================
 Row                        Figure                                        Cause, run record
 =========================  ============================================  ======================
-``hxc_top:slack``          hold -1.75 ps at FF on ``ing6_valid`` alone,  slice 6 clocked late
-                           both modes; setup met (+2.1 ps)               at FF, Top IR drop
-``port-skew/hxc_top``      station to slice port register skew 60.6 ps   gated station groups
-                           at SS and 24.4 ps at FF, against 20 ps        balanced coarsely,
-                                                                         Top IR drop
-``port-skew/hxc_slice``    the slice's fabric port registers spread      pin strips kept
-                           over 22.0 ps at SS against 20 ps (15.7 ps     clear in the slice
-                           before), 14.1 ps at FF
-``flat-timing/hxc_top``    setup -11.6 ps at SS on the line outputs of   flat timing counts
-                           slices 5 and 3, hold -3.7 ps at FF on         from every register's
-                           ``ing6_valid``                                mean, Top IR drop
+``port-skew/hxc_top``      station to slice port register skew 50.6 ps   gated station groups
+                           at SS and 35.9 ps at FF, against 20 ps        balanced coarsely,
+                                                                         Sign-off 05
+``port-skew/hxc_slice``    the slice's fabric port registers spread      Sign-off 05
+                           over 20.2 ps at SS against 20 ps, 9.3 ps at
+                           FF
+``flat-timing/hxc_top``    setup -27.4 ps at SS on 124 line outputs,     flat counts from a
+                           hold -0.5 ps at FF on ``ing1_data[249]``      slice register, and
+                                                                         delay cells on the
+                                                                         outputs, Flat timing
+                                                                         02
 =========================  ============================================  ======================

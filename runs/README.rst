@@ -27,6 +27,8 @@ signoff_slice_03      sign-off    +21.1     0           +4.1       -         0  
 signoff_top_03        sign-off    -10.2     -15         -3.9       -         0      353,567 (3)
 signoff_slice_04      sign-off    +34.2     0           -2.1       -         0      29,508 (3)
 signoff_top_04        sign-off    +7.0      0           +3.8       -         0      353,567 (3)
+signoff_slice_05      sign-off    +27.0     0           +10.7      -         0      29,508 (3)
+signoff_top_05        sign-off    +1.8      0           +0.8       -         0      353,567 (3)
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
 In the first table's row notes: slice_route_01 (1) tracks over the router's
@@ -70,6 +72,8 @@ Records
 * ``coverage_01.rst``: line and branch coverage of the eleven bench runs at
   both levels, and every miss with its reason.
 * ``tdm_latency_01.rst``: the TDM latency of every bank-egress pair.
+* ``tdm_latency_02.rst``: the TDM latency of every bank-egress pair at RTL
+  and on the final netlists of both levels, side by side.
 * ``flat_timing_01.rst``: flat timing of both levels' first routed netlists,
   station-to-port-register skew, SLVT share and the routed outline check.
 * ``top_route_01.rst``: the first top to GDS, hold on the fabric nets, flat
@@ -94,3 +98,10 @@ Records
 * ``top_ir_01.rst``: where the drop analysis feeds the slices' current, the
   grid trials that brought the top's drop from 4.70% to 2.35%, and the
   three attempts on the line ports' slack (flow runs 15 to 21).
+* ``bus_lengths_03.rst``: routed length, worst slack and slew of every bus
+  on the top of sign-off 05, and the timing probe's failures on bad inputs.
+* ``flat_timing_02.rst``: why the line outputs miss flat at SS, and two
+  attempts on them.
+* ``views_01.rst``: the hand-off views of sign-off 05 and their read-back.
+* ``signoff_05.rst``: ``make signoff`` from a clean checkout of d6b6578,
+  after the slice's routed hold repair and the final report's constraints.
