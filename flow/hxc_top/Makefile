@@ -74,7 +74,7 @@ bus-timing: bus-timing-slow bus-timing-fast
 	@echo "bus-timing: merging lengths and timing"
 	$(PYTHON) $(HERE)/bus_lengths.py $(BUS_RESULTS)/6_final.def --slice-def $(BUS_SLICE_DEF) \
 	  $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS)) \
-	  --timing $(BUS_DIR)/bus_timing_slow.txt --timing $(BUS_DIR)/bus_timing_fast.txt > $(BUS_DIR)/bus_table.txt
+	  --timing $(BUS_DIR)/bus_timing_slow.txt --timing $(BUS_DIR)/bus_timing_fast.txt --repeaters > $(BUS_DIR)/bus_table.txt
 	@echo "bus-timing: table in $(BUS_DIR)/bus_table.txt"
 
 bus-timing-slow bus-timing-fast: bus-timing-%:

@@ -442,6 +442,9 @@ def measure(nets, k, bus, direction, members, boxes, spine, west, east, budget, 
     lengths = []
     net_count = 0
     repeaters = []
+    placed = []
+    missing = []
+    others = 0
     gates = []
     layers = defaultdict(float)
     for pin in members:
@@ -476,6 +479,23 @@ def measure(nets, k, bus, direction, members, boxes, spine, west, east, budget, 
         net_count += len(walked)
         repeaters.extend(chain)
 
+        # The plan's repeater of this pin (named by the repeater script), and
+        # the other buffers that repair put on the same hop
+        pin_point = place_point(design, macros, f"g_slice[{k}].u_slice", pin)
+        planned = [inst for inst in chain if inst.startswith(f"fab_repeater_{k}_")]
+        if len(planned) > 1:
+            faults.append(f"{bus}: slice {k} pin {pin} has {len(planned)} planned repeaters")
+        for inst in planned:
+            master, x, y, _ = design.components[inst]
+            width, height = macros[master].size
+            centre = (x / design.units + width / 2, y / design.units + height / 2)
+            placed.append({"pin": pin, "inst": inst, "master": master, "y": y / design.units,
+                           "dx": abs(centre[0] - pin_point[0]), "dy": abs(centre[1] - pin_point[1]),
+                           "region": region_of(centre, boxes, spine, west, east)})
+        if not planned:
+            missing.append(pin)
+        others += len(chain) - len(planned)
+
     # Place each repeater
     places = defaultdict(int)
     for inst in repeaters:
@@ -501,6 +521,9 @@ def measure(nets, k, bus, direction, members, boxes, spine, west, east, budget, 
         "inner": boxes[k][1] == spine[1] or boxes[k][3] == spine[0],
         "layers": dict(layers),
         "pins": list(members),
+        "planned": placed,
+        "missing": missing,
+        "others": others,
     }
 
 
@@ -555,6 +578,44 @@ def print_table(rows, routed, def_file, digest, budget):
         if routed:
             line.append(layer_text(row["layers"]))
         table.append(line)
+    print_rst(columns, table)
+
+
+def print_repeaters(rows, faults):
+    # The plan's repeaters of each slice: count, cells, rows, the region that
+    # holds them and how far each stands from its pin
+    print("Planned repeaters (fab_repeater_<k>_<pin>) by slice; dx is the distance along the edge from")
+    print("the repeater's centre to its pin's centre, dy across it, both in um")
+    print()
+    columns = ["Slice", "Row", "Pins", "Repeaters", "Cells", "Regions", "Cell rows", "dx max", "dy min", "dy max",
+               "Other buffers", "Pins without"]
+    table = []
+    for k in sorted({row["slice"] for row in rows}):
+        mine = [row for row in rows if row["slice"] == k]
+        placed = [item for row in mine for item in row["planned"]]
+        missing = [pin for row in mine for pin in row["missing"]]
+        inner = mine[0]["inner"]
+        fabric_missing = [pin for pin in missing if pin.startswith("fab_")]
+        if not inner and fabric_missing:
+            faults.append(f"slice {k}: {len(fabric_missing)} fabric pins have no planned repeater, "
+                          f"for example {fabric_missing[0]}")
+        if inner and placed:
+            faults.append(f"slice {k} is inner and has {len(placed)} planned repeaters")
+        regions_seen = defaultdict(int)
+        for item in placed:
+            regions_seen[item["region"]] += 1
+            if item["region"] != "row channel":
+                faults.append(f"slice {k}: {item['inst']} stands in the {item['region']}")
+        cells = sorted({item["master"] for item in placed})
+        table.append([str(k), "inner" if inner else "outer", str(sum(row["bits"] for row in mine)), str(len(placed)),
+                      " ".join(cells) or "-",
+                      ", ".join(f"{count} {region}" for region, count in sorted(regions_seen.items())) or "-",
+                      str(len({item["y"] for item in placed})),
+                      f"{max(item['dx'] for item in placed):.3f}" if placed else "-",
+                      f"{min(item['dy'] for item in placed):.3f}" if placed else "-",
+                      f"{max(item['dy'] for item in placed):.3f}" if placed else "-",
+                      str(sum(row["others"] for row in mine)),
+                      " ".join(missing) if len(missing) <= 3 else f"{len(missing)} pins"])
     print_rst(columns, table)
 
 
@@ -735,6 +796,8 @@ def main():
     parser.add_argument("--timing", action="append", default=[],
                         help="bus timing report of one corner (flow/hxc_top/bus_timing.tcl), to merge with the lengths")
     parser.add_argument("--list-buses", action="store_true", help="print the bus table for the timing probe and stop")
+    parser.add_argument("--repeaters", action="store_true",
+                        help="also list the planned repeaters of each slice, and fail on one missing or misplaced")
     args = parser.parse_args()
 
     if args.list_buses:
@@ -817,6 +880,9 @@ def main():
     if timing:
         print()
         print_timing(rows, timing, args.budget)
+    if args.repeaters:
+        print()
+        print_repeaters(rows, faults)
     if faults:
         for fault in faults[:20]:
             say(f"fault: {fault}")
