@@ -105,3 +105,5 @@ Records
 * ``views_01.rst``: the hand-off views of sign-off 05 and their read-back.
 * ``signoff_05.rst``: ``make signoff`` from a clean checkout of d6b6578,
   after the slice's routed hold repair and the final report's constraints.
+* ``slice_skew_01.rst``: the slice's tree built to 15 ps of skew, which
+  meets its port register spread; flat timing and the station skew after it.

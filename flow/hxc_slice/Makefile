@@ -9,6 +9,12 @@ COMMON := $(abspath $(HERE)/../common)
 SLICE_UTILIZATION ?= 56
 SLICE_OUTLINE     ?= 262.710 112.320
 
+# The fabric port registers may spread over 20 ps, so the tree is built to
+# 15 ps of skew and routing keeps the rest. Without a bound the tree builder
+# spent skew on timing across them: they spread over 20.2 ps at SS, the
+# read data registers 12 ps after the egress input registers.
+CTS_MAX_SKEW = 15
+
 FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/floorplan.tcl $(HERE)/macros.tcl $(HERE)/tapcell.tcl \
   $(HERE)/pdn.tcl $(COMMON)/count_cells.py $(COMMON)/pins.tcl $(COMMON)/bands.tcl $(COMMON)/scan_swap.tcl
 FLOORPLAN_SETTINGS = $(SLICE_UTILIZATION) $(SLICE_OUTLINE)
