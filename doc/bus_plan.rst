@@ -234,7 +234,11 @@ Every fabric pin of an outer slice (0, 1, 6 and 7) has one repeater, a
 (``flow/hxc_top/repeaters.tcl``). The script finds the outer slices by
 query (a slice with another across a row channel from its fabric edge),
 takes the channel's rows nearest the pin edge, and packs the repeaters in
-pin order within 1 um of each pin. Each is fixed and kept from the repairs.
+pin order, each with its centre within 1 um of its pin's centre along the
+edge. Each is fixed and kept from the repairs. The slice's ``rst_core_n``
+pin, which is not a fabric pin, has none: its column station stands in the
+row channel or the spine, and its slew is the least of any bus (see the
+routed table).
 
 =========================  =======  ===================================================
 Pins of one outer slice    Count    What the repeater does
@@ -246,13 +250,33 @@ Inputs (command, egress,   348      takes the hop from the station and drives th
 request, frame marker)
 =========================  =======  ===================================================
 
-That is 2,788 repeaters in all, in 7 or 8 of the 36 rows of each row channel.
-No repeater stands over a slice, and none is a register, so every
-bank-egress pair keeps its latency. The net between a repeater and its
-station is named ``fab_repeater_<k>_<pin>_hop``. The routed hold repair
-leaves these hops alone (``ROUTE_KEEP_NETS`` in the top's settings) and puts
-its hold cells on the short nets between repeaters and pins: a hold cell at
-the head of a hop drove it with a slew of 0.415 ns (top route 02).
+The repeaters as they stand in the routed top, measured by ``bus_lengths.py
+--repeaters`` (``make -C flow/hxc_top bus-timing``), which fails when a
+fabric pin of an outer slice has no repeater, when an inner slice has one,
+or when one stands outside a row channel. Along is the distance from the
+repeater's centre to its pin's centre along the edge, across the distance
+at right angles to it, in um (bus lengths 04, on the top of sign-off 06):
+
+=====  ==========  =========  ======  ============  =============  ===============
+Slice  Fabric      Repeaters  Cell    Along, worst  Across         Other buffers
+       pins                   rows                                 on the hops
+=====  ==========  =========  ======  ============  =============  ===============
+0      697         697        7       0.990         1.281 - 2.901  382
+1      697         697        7       0.996         1.281 - 2.901  376
+6      697         697        7       0.996         1.233 - 2.853  409
+7      697         697        8       0.996         1.233 - 3.123  491
+=====  ==========  =========  ======  ============  =============  ===============
+
+That is 2,788 repeaters in all, every one in a row channel, in 7 or 8 of the
+36 rows of each. The inner slices' pins have none. No repeater stands over a
+slice, and none is a register, so every bank-egress pair keeps its latency.
+The net between a repeater and its station is named
+``fab_repeater_<k>_<pin>_hop``. The routed hold repair leaves these hops
+alone (``ROUTE_KEEP_NETS`` in the top's settings) and puts its hold cells on
+the short nets between repeaters and pins: a hold cell at the head of a hop
+drove it with a slew of 0.415 ns (top route 02). The last column counts the
+other buffers and inverters that the hops of each slice pass, from the
+repairs; the inner slices' hops pass 389 to 635 of them.
 
 Feedthroughs
 ~~~~~~~~~~~~
@@ -283,44 +307,46 @@ bus's wire. The slack columns give the worst setup slack at SS and the worst
 hold slack at FF of any path through a slice pin of the bus, and the slew
 column the worst slew at SS at the slice pin or at its station register's
 pin. Lengths are in um, slack and slew in ps. The figures are from bus
-lengths 03 (runs/), on the top that sign-off 05 judged (commit d6b6578),
+lengths 04 (runs/), on the top that sign-off 06 judged (commit 443a81e),
 with the flow's extracted parasitics and propagated clocks.
 
 ===============  ====  ==========  =========  ==========  =========  ========  ===========================  ==============  ==============  =============  =============  =======
 Bus              Bits  Inner mean  Inner max  Outer mean  Outer max  Over 200  Main layers                  Setup SS inner  Setup SS outer  Hold FF inner  Hold FF outer  Slew SS
 ===============  ====  ==========  =========  ==========  =========  ========  ===========================  ==============  ==============  =============  =============  =======
-command          11    6.9         28.6       132.6       148.0      0         M7 89%                       +325.4          +214.0          +58.4          +96.5          197.2
-read_data        289   4.4         130.4      128.6       288.9      4         M7 90%                       +207.6          +178.3          +5.8           +26.3          258.8
-egress_data      290   11.8        259.5      139.5       412.9      17        M7 82%                       +282.8          +189.6          +53.3          +93.1          199.4
-calendar         17    41.9        73.8       190.5       227.4      26        M7 49% M6 24% M5 11%         +293.9          +274.9          +34.1          +61.8          83.3
-notices          8     162.1       226.7      285.6       360.0      41        M6 41% M7 23% M4 15%         +257.4          +209.8          +70.2          +89.7          198.9
-credits          1     162.5       201.5      274.2       347.3      5         M6 37% M7 24% M4 20%         +334.7          +279.8          +74.4          +96.1          168.8
-config_request   44    7.9         36.6       134.8       156.6      0         M7 86%                       +278.6          +190.1          +59.9          +102.1         199.0
-config_response  34    8.8         52.3       130.4       194.6      0         M7 87%                       +284.5          +302.1          +7.2           +25.8          98.0
-frame            3     4.9         10.2       132.1       137.5      0         M7 91%                       +303.7          +260.5          +63.0          +95.9          192.7
-reset            1     64.4        124.7      96.6        180.0      0         M7 39% M2 22% M6 14% M3 11%  +159.8          +186.0          +88.3          +74.8          68.9
+command          11    7.8         37.4       132.7       160.9      0         M7 88%                       +306.8          +222.0          +57.3          +92.5          189.0
+read_data        289   5.1         128.1      128.7       314.3      4         M7 90%                       +222.0          +181.0          +5.9           +33.9          251.0
+egress_data      290   12.6        262.4      139.1       404.1      18        M7 82%                       +236.0          +175.3          +65.7          +104.0         193.2
+calendar         17    32.8        54.8       193.2       404.2      18        M7 49% M6 22% M5 13%         +262.0          +176.5          +52.1          +56.6          80.1
+notices          8     179.0       229.5      257.8       355.3      41        M6 35% M7 30% M4 17% M2 12%  +227.1          +218.8          +60.6          +84.9          209.7
+credits          1     147.0       208.6      279.8       334.3      6         M6 38% M7 24% M4 18%         +248.5          +326.9          +66.8          +93.6          199.4
+config_request   44    8.1         28.3       134.8       144.3      0         M7 85%                       +210.4          +153.4          +66.7          +105.2         162.4
+config_response  34    9.8         75.2       131.1       199.4      0         M7 86%                       +279.0          +324.3          +6.2           +34.7          95.7
+frame            3     6.0         14.9       132.6       137.3      0         M7 89%                       +304.1          +260.4          +76.7          +95.7          142.5
+reset            1     39.8        58.5       58.4        140.8      0         M7 32% M2 25% M3 18% M6 11%  +274.7          +223.2          +74.8          +77.3          63.7
 ===============  ====  ==========  =========  ==========  =========  ========  ===========================  ==============  ==============  =============  =============  =======
 
-93 of the 5,584 bits are longer than 200 um, against 805 in the placed
+87 of the 5,584 bits are longer than 200 um, against 805 in the placed
 estimate of bus lengths 01, which was made before the stations were placed
 under their pins. The outer slices' command, read data, egress
 data, configuration and frame buses run 82 to 91% of their wire on M7, as
 planned. The arrival notices, credits and calendar entries are the long
-ones, up to 360 um, and run along the spine on M6. Their station registers
-sit behind a gate, which the station placement does not trace through, so
-they stay near the scheduler and the arbiter rather than under their pins.
+ones on the whole (outer means of 193 to 280 um, up to 404 um), and run along
+the spine on M6 and M7. Their station registers sit behind a gate, which the
+station placement does not trace through, so they stay near the scheduler
+and the arbiter rather than under their pins.
 
-Every bus meets its checks with room. The least setup slack is +159.8 ps
-(``rst_core_n`` of slice 4) and the least hold slack +5.8 ps (read data of
-the inner row, where the slice's port register drives the station with no
-repeater). Sign-off's own extraction leaves less on that bus: the top's
-least hold slack there, +0.8 ps at FF, is on slice 2's read data into its
-data station (sign-off 05). The worst slew is 258.8 ps, at the data station's clock gate
-enable driven by ``fab_rd_valid`` of slice 6, which leaves 61.2 ps under the
-320 ps limit. The least capacitance slack on the drivers of these paths is
-20.6 fF, and no fanout limit is set. ``fab_egr_sof`` has no check, because
-the slice reads it nowhere (see the integration notes, Views). Bus lengths 03 gives
-the same figures for each row and corner.
+Every bus meets its checks with room. The least setup slack is +153.4 ps
+(``fab_cfg_wdata[6]`` of slice 7) and the least hold slack +5.9 ps (read
+data of slice 5, in the inner row, where the slice's port register drives
+the station with no repeater). Sign-off's own extraction
+leaves less on that bus: the top's least hold slack, +3.6 ps at FF, is on
+slice 4's read data into its data station (sign-off 06). The worst slew is 251.0 ps, at the
+data station's clock gate enable driven by ``fab_rd_valid`` of slice 1,
+which leaves 69.0 ps under the 320 ps limit. The least capacitance slack on
+the drivers of these paths is 20.5 fF, and no fanout limit is set.
+``fab_egr_sof`` has no check, because the slice reads it nowhere (see the
+integration notes, Views). Bus lengths 04 gives the same figures for each
+row and corner.
 
 TDM latency
 -----------
@@ -346,7 +372,8 @@ and ``FIGURE tdm_latency_spread_cycles``). At RTL, each of the 64 pairs took
 one by one. ``make latency-gates`` runs the same workload on the final
 netlists of both levels, the top's with the slice's in each partition, from
 X and without timing, and lists every pair at RTL and on the netlists side
-by side (TDM latency 02, on the build that sign-off 05 judged). Every pair
+by side (TDM latency 02, on the build that sign-off 05 judged; the own
+checks of sign-off 06 ran it again on that run's build). Every pair
 took 10 cycles there too, with and without cell load.
 The spare cycle leaves room for one more station on one of the three hops,
 added for every slice alike, should routed timing need it.
@@ -422,8 +449,9 @@ The probe exits 1 when a pin of the bus list is missing on a slice, a pin is
 unconstrained, a pin named in ``BUS_UNREAD_PINS`` has a check after all, a
 pin's worst path reaches no station of its own slice, a slew or capacitance
 limit can't be found, or a fabric pin is in no bus. The merge exits 1 when
-a report did not finish, or a bus pin of the DEF lacks timing at either
-corner.
+a report did not finish, a bus pin of the DEF lacks timing at either
+corner, a fabric pin of an outer slice has no planned repeater, an inner
+slice has one, or one stands outside a row channel.
 
 What is not checked yet
 -----------------------
@@ -432,5 +460,5 @@ The routed table rests on the flow's own extraction, not on the fresh one of
 sign-off, and times each slice as its Liberty view, so a path inside the
 slice is the view's arc. Only the functional mode is timed, at SS and FF.
 Crosstalk is not analysed. The station-to-slice skew limit of 20 ps is not
-met (50.6 ps at SS and 35.9 ps at FF on the same build, the project's
-port-skew check in sign-off 05).
+met (67.0 ps at SS and 41.3 ps at FF on the same build, the project's
+port-skew check in sign-off 06).
