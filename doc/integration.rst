@@ -251,22 +251,23 @@ check, and the functional mode cuts the scan inputs within each clock and the
 core chains' scan outputs.
 
 A Liberty view shows a level at its ports only. The paths inside it are timed
-at its own sign-off (the slice: +27.0 ps setup, +10.7 ps hold, Sign-off 05).
+at its own sign-off (the slice: +18.9 ps setup, +11.8 ps hold, Sign-off 06).
 The run records name these effects, which the views cannot show:
 
 ==================================  ===============================================  ===============
 Effect                              Figure                                           Run record
 ==================================  ===============================================  ===============
-``ing_valid``, whose logic inside   met at the top (+1.8 ps setup, +0.8 ps hold),    Sign-off 05
-the slice takes 89 ps more than     because the slice asks more hold and a later
-the data pins'                      arrival of it than the budget
-Station to slice port register      50.6 ps at SS and 35.9 ps at FF against 20 ps    Sign-off 05
+``ing_valid``, whose logic inside   met at the top (+3.8 ps setup on ``ing5_data``,  Sign-off 06
+the slice takes 89 ps more than     +3.6 ps hold), because the slice asks more hold
+the data pins'                      and a later arrival of it than the budget
+Station to slice port register      67.0 ps at SS and 41.3 ps at FF against 20 ps    Sign-off 06
 skew
-Slice fabric port registers         spread over 20.2 ps at SS                        Sign-off 05
-Line outputs, timed flat            -27.4 ps at SS on 124 outputs, where the top     Flat timing 02
-                                    on the views gives +4.4 ps on the worst
-Hold, timed flat                    +8.7 ps at SS and -0.5 ps at FF on               Sign-off 05
-                                    ``ing1_data[249]``, a line input, with the
+Slice fabric port registers         spread over 11.2 ps at SS and 10.4 ps at FF,     Sign-off 06
+                                    met, with the slice's tree built to 15 ps
+Line outputs, timed flat            -11.9 ps at SS on 242 outputs (egress data),     Sign-off 06
+                                    where the top on the views meets them
+Hold, timed flat                    +13.7 ps at SS and +4.8 ps at FF on              Sign-off 06
+                                    ``ing0_data[227]``, a line input, with the
                                     slice's 6 ps repair margin
 ==================================  ===============================================  ===============
 
@@ -276,12 +277,12 @@ top, because the two drops add. The figures are percentages of 0.7 V:
 =================================  ==========================================  =====  ===============
 Level and grid                     Drop                                        Limit  Run record
 =================================  ==========================================  =====  ===============
-Slice                              0.28% (1.94 mV)                             0.5%   Sign-off 05
+Slice                              0.31% (2.14 mV)                             0.5%   Sign-off 06
 Top, first grid (M7 every 10.83    4.70% on VDD (32.9 mV), 4.69% on VSS        2.5%   Sign-off top 02
 um, bumps centred on the die)      (32.8 mV)
 Top, committed grid, trial         2.35% on VDD (16.5 mV), and 2.25% on VSS    2.5%   Top IR drop
 analysis with sign-off's sources   (15.8 mV) in trial e5 of the same grid
-Top, committed grid, sign-off      2.35% on VDD (16.5 mV), 2.28% on VSS (15.9  2.5%   Sign-off 05
+Top, committed grid, sign-off      2.36% on VDD (16.5 mV), 2.29% on VSS (16.0  2.5%   Sign-off 06
                                    mV)
 =================================  ==========================================  =====  ===============
 
@@ -411,35 +412,32 @@ The SRAM macros have typical timing views only, so every path through them is
 an estimate, derated 10% each way at every corner. Their power is the
 requirements' estimate of 3 mW for each 256x128 and 1 mW for each 256x32
 macro (30 mW for the 14 macros of a slice), which sign-off adds to each
-macro's own figure. The slice's 95.1 mW and the top's 786.9 mW at the
-workload (Sign-off 05) and every drop figure above rest on it. The top's
+macro's own figure. The slice's 95.5 mW and the top's 790.6 mW at the
+workload (Sign-off 06) and every drop figure above rest on it. The top's
 slack at sign-off is timed on the slice's views, not flat, and is an
 estimate too.
 
-Both levels are signed off: SIGNOFF PASS for each in Sign-off 05, one run
+Both levels are signed off: SIGNOFF PASS for each in Sign-off 06, one run
 of ``make signoff`` from a clean checkout. DRC judged 65 of the slice's 324
 windows and 719 of the top's 3,591 in that run, and 719 of the top's in a
 second draw of an earlier layout (Sign-off 03). ASAP7 has no LVS deck, so
 LVS traced the metal to the cells' pins without extracting devices, and the
 SRAMs are black boxes in DRC and LVS. The antenna check did not apply in
 either whole run. The top's setup and hold margins at sign-off are thin
-(+1.8 ps at SS on the line input ``ing7_data[76]``, and +0.8 ps at FF on
-slice 2's read data into its station).
+(+3.8 ps at SS on the line input ``ing5_data[21]``, and +3.6 ps at FF on
+slice 4's read data into its station).
 
 Every row of ``signoff/pending``, each a project check that is not met:
 
 =========================  ============================================  ======================
 Row                        Figure                                        Cause, run record
 =========================  ============================================  ======================
-``port-skew/hxc_top``      station to slice port register skew 50.6 ps   gated station groups
-                           at SS and 35.9 ps at FF, against 20 ps        balanced coarsely,
-                                                                         Sign-off 05
-``port-skew/hxc_slice``    the slice's fabric port registers spread      Sign-off 05
-                           over 20.2 ps at SS against 20 ps, 9.3 ps at
-                           FF
-``flat-timing/hxc_top``    setup -27.4 ps at SS on 124 line outputs,     flat counts from a
-                           hold -0.5 ps at FF on ``ing1_data[249]``      slice register, and
-                                                                         delay cells on the
-                                                                         outputs, Flat timing
-                                                                         02
+``port-skew/hxc_top``      station to slice port register skew 67.0 ps   gated station groups
+                           at SS and 41.3 ps at FF, against 20 ps        balanced coarsely, and
+                                                                         slices' clock pins
+                                                                         26 ps apart, Sign-off
+                                                                         06
+``flat-timing/hxc_top``    setup -11.9 ps at SS on 242 egress data       flat counts from a
+                           outputs; hold met (+4.8 ps at FF)             slice register, Flat
+                                                                         timing 02, Sign-off 06
 =========================  ============================================  ======================

@@ -140,6 +140,13 @@ Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind one wrapper, with the test
 enable tied to ``test_mode``. They gate the wide data registers on their valid
 bits. The SRAM clock pins hang on the register tree.
 
+Both levels build their trees to a bound of 15 ps of skew, without regard to
+the data paths, so that routing keeps 5 ps of the 20 ps that the station to
+slice port registers may take. Without the bound, the slice's tree builder
+spent skew on timing, and its own fabric port registers spread over 20.2 ps
+at SS, the read data registers after the egress input registers (slice skew
+01).
+
 At the top, the tree builder balances each slice's clock pin against the
 spine's registers by the insertion delay of the slice's timing view, but not
 the slices against each other, and one built tree brought their pins 34 ps
@@ -149,6 +156,9 @@ on its line inputs and one clocked late loses hold margin. After the tree,
 each slice pin more than 3 ps from the slices' median gets a driver of
 another size on its own leaf net, or a delay buffer after it, the one that
 brings it nearest the median, before timing repair (top IR drop record).
+The step can slow an early pin only by a whole delay cell and speed a late
+one only by its driver, so on the slice of sign-off 06 the pins still stood
+474 to 500 ps down the tree at SS.
 
 Resets
 ------

@@ -107,3 +107,8 @@ Records
   after the slice's routed hold repair and the final report's constraints.
 * ``slice_skew_01.rst``: the slice's tree built to 15 ps of skew, which
   meets its port register spread; flat timing and the station skew after it.
+* ``signoff_06.rst``: ``make signoff`` from a clean checkout of 443a81e,
+  with the slice's bounded tree, and the release runs of both levels.
+* ``bus_lengths_04.rst``: routed length, slack and slew of every bus and
+  the plan's repeaters, on the top of sign-off 06.
+* ``views_02.rst``: the hand-off views of sign-off 06 and their read-back.
