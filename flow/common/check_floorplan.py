@@ -624,8 +624,8 @@ def check_top(check, args, macros, sizes, layout):
     check.skip("reserved-layer", "the third of M6 kept for the top's trunks lies inside the slice and is "
                "judged on the slice")
     check.skip("slice-macros", "macro row, pin channels and connection memories are judged on the slice")
-    check.skip("bus-routes", "the layer and the repeaters of each fabric bus over a slice are not "
-               "measured here")
+    check.skip("bus-routes", "the layers and the repeaters of each fabric bus are measured on the routed "
+               "top by the bus lengths script (make -C flow/hxc_top bus-timing), not here")
 
 
 if __name__ == "__main__":
