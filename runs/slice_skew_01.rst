@@ -49,9 +49,11 @@ Figure                                   Sign-off 05           This run
 =======================================  ====================  ====================
 Slice port register spread, SS / FF      20.2 / 9.3 ps         11.2 / 10.4 ps, met
 Slice port register arrival, SS          217.4 to 237.6 ps     235.0 to 246.2 ps
-Slice sign-off setup / hold (``--only    +27.0 / +10.7 ps      +18.9 / +11.8 ps
-timing,electrical``)
-Top flow's final slack                   +1.8 ps (sign-off)    +3.4 ps (flow)
+Slice sign-off setup / hold, timing      +27.0 / +10.7 ps      +18.9 / +11.8 ps
+and electrical groups only
+Top sign-off setup / hold, slack and     +1.8 / +0.8 ps        +3.8 / +3.6 ps
+electrical groups only
+Top flow's final slack                   +3.7 ps               +3.4 ps
 Flat setup SS func, failing ends         -27.4 ps, 124         -11.9 ps, 242
 Flat hold FF func                        -0.5 ps               +4.8 ps
 Station skew, worst slice SS / FF        50.6 / 35.9 ps        67.0 / 41.3 ps
