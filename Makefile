@@ -12,11 +12,11 @@ include tools/cover.mk
 include flow/common/own_checks.mk
 
 .PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan check-route clean \
-  scan-shift-slice scan-shift-top scan-shift coverage latency-table latency-gates views views-write views-check own-checks signoff
+  scan-shift-slice scan-shift-top scan-shift coverage latency-table latency-gates latency-records views views-write views-check own-checks signoff
 
 # Everything that a landing must pass, in the order of their cost
 test: model-test reset-x bench coverage flow early check-floorplan check-route equiv scan-shift mutants
-	@echo "checks: 11 passed, 0 failed"
+	@echo "test: $(words $^) targets ended without error: $^"
 
 # Reference model
 model-test:
@@ -124,15 +124,28 @@ scan-shift-top: top
 	  --sdc constraints/hxc_top.shift.sdc --chains 16 --partition-chains 8 \
 	  $(SCAN_MODELS) --simulator "$(SCAN_SIM)" --out $(SCAN_DIR)/hxc_top
 
-# Latency of every bank-egress pair from the bench's workload run
+# Latency of every bank-egress pair from the bench's workload run, written
+# into build/latency/. LATENCY_RUN_NAME names the run in the text, and
+# latency-records copies both tables into runs/ once a run is to be kept.
+LATENCY_DIR   = build/latency
+LATENCY_RUN_NAME ?= a run of commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+LATENCY_RECORDS = tdm_latency_01.rst tdm_latency_02.rst
+
 latency-table: bench
+	@mkdir -p $(LATENCY_DIR)
 	$(PYTHON) tests/latency/table.py --log "$(CHECKS)/hxc_top.bench/bench/run.test=workload.log" \
-	  --out runs/tdm_latency_01.rst
+	  --run "the bench's workload run in $(LATENCY_RUN_NAME)" --notes runs/tdm_latency_01.rst \
+	  --out $(LATENCY_DIR)/tdm_latency_01.rst
+
+latency-records:
+	@for record in $(LATENCY_RECORDS); do \
+	  test -s $(LATENCY_DIR)/$$record || { echo "latency-records: no $(LATENCY_DIR)/$$record"; exit 1; }; \
+	  cp $(LATENCY_DIR)/$$record runs/$$record; echo "latency-records: runs/$$record"; \
+	done
 
 # Latency of every bank-egress pair on the final netlists of both levels,
 # beside the RTL, from the same bench in the same simulator. The netlists of
 # another build are given by LATENCY_BUILD, which then builds nothing here.
-LATENCY_DIR   = build/latency
 LATENCY_BUILD = build
 LATENCY_NETLISTS = $(LATENCY_BUILD)/hxc_top/results/6_final.v $(LATENCY_BUILD)/hxc_slice/results/6_final.v
 LATENCY_RUN = $(PYTHON) tests/latency/bench_run.py --design designs/hxc_top.json --test workload \
@@ -145,7 +158,7 @@ latency-gates: $(if $(filter build,$(LATENCY_BUILD)),top)
 	  --models $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_VERILOG)/stdcell/empty.v \
 	  --simulator "$(BENCH_GATE_SIM)" --out $(LATENCY_DIR)/gates || status=1; \
 	$(PYTHON) tests/latency/compare.py --rtl $(LATENCY_DIR)/rtl --gates $(LATENCY_DIR)/gates \
-	  --out runs/tdm_latency_02.rst || status=1; \
+	  --run "$(LATENCY_RUN_NAME)" --notes runs/tdm_latency_02.rst --out $(LATENCY_DIR)/tdm_latency_02.rst || status=1; \
 	exit $$status
 
 # Hand-off views of each level in build/views/<level>/: GDS, LEF, Liberty of

@@ -195,12 +195,16 @@ $(BUILD)/$(LEVEL)_final.png: $(RESULTS)/6_final.def $(COMMON_DIR)/picture.tcl
 	  > $(LOGS)/final_picture.log 2>&1 || (tail -20 $(LOGS)/final_picture.log; exit 1)
 	@echo "picture: $@"
 
-# Abstract of a hardened level, from the routed database where it exists
-# and else from the placed one: the LEF and a Liberty view of each corner,
-# each view in a session of its own with only its corner loaded
-ABSTRACT_SOURCE ?= $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
+# Abstract of a hardened level, from the routed database, or from the
+# placed one with ABSTRACT_SOURCE=3_place: the LEF and a Liberty view of each
+# corner, each view in a session of its own with only its corner loaded. The
+# source is not chosen by which files exist when make starts, since on an
+# empty build that summed the placed database while the views were written
+# from the routed one, and the next make wrote them again.
+ABSTRACT_SOURCE ?= 6_final
+ABSTRACT_SPEF    = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(RESULTS)/6_final.spef)
 ABSTRACT_VIEWS = $(BUILD)/$(LEVEL).lef $(foreach view,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(word 1,$(subst :, ,$(view))).lib)
-ABSTRACT_INPUTS = $(RESULTS)/$(ABSTRACT_SOURCE).odb $(wildcard $(RESULTS)/$(ABSTRACT_SOURCE).spef) $(SDC) \
+ABSTRACT_INPUTS = $(RESULTS)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_SPEF) $(SDC) \
   $(COMMON_DIR)/abstract_lef.tcl $(COMMON_DIR)/abstract_view.tcl $(COMMON_DIR)/pins.tcl $(COMMON_DIR)/stages.mk $(BUILD)/kit.mk \
   $(foreach view,$(VIEW_CORNERS),$(KIT_LIB_FILES_$(word 1,$(subst :, ,$(view)))))
 $(eval $(call stage_inputs,abstract,$(ABSTRACT_INPUTS),$(ABSTRACT_SOURCE) $(ABSTRACT_SDC_SWITCHES)))
