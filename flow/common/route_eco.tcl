@@ -6,6 +6,10 @@
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
+# Bar the cells that every other stage bars. The detailed-route step sets no
+# list of its own, and without one this repair took delay cells as buffers.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Extract the routed wires for every corner
 set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -34,6 +38,22 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "route_eco: [llength $kept] kept nets freed for hold repair"
+
+# Keep the drivers of the kept hops as placed and sized, so that hold repair
+# does not slow a hop by shrinking the station cell or repeater that drives it
+set hop_drivers {}
+foreach net [[ord::get_db_block] getNets] {
+  if {$keep_pattern eq "" || ![string match $keep_pattern [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+      [$iterm getInst] setDoNotTouch 1
+      lappend hop_drivers [$iterm getInst]
+    }
+  }
+}
+puts "route_eco: [llength $hop_drivers] hop drivers kept from resizing"
 
 # Repair hold, then setup with the fabric nets kept again, and legalize
 global_route -start_incremental
