@@ -196,7 +196,7 @@ views-check:
 # The project's own checks of the routed levels
 own-checks: top
 	$(MAKE) check-floorplan-final check-vt flat-timing port-skew scan-shift equiv coverage latency-table \
-	  latency-gates views-check
+	  latency-gates views-check cell-origins
 
 # Every level from its sources to GDS and views, then the whole sign-off of
 # each level, one after the other, and the project's own checks.

@@ -166,4 +166,22 @@ check-floorplan-final:
 	  --lef $(FLOORPLAN_LEFS) $(OWN_REPO)/build/hxc_slice/hxc_slice.lef \
 	  --max-layer $$($(MAKE) -s -C $(OWN_REPO)/flow/hxc_top print-MAX_ROUTING_LAYER) $(TOP_FLOORPLAN_TARGETS)
 
+# Cells of each level's final database by origin, against its synthesized
+# netlist, of this build or another one (CELL_ORIGINS_BUILD)
+CELL_ORIGINS_BUILD ?= $(OWN_REPO)/build
+CELL_ORIGINS_DIR   ?= $(CELL_ORIGINS_BUILD)/flat
+CELL_ORIGINS_RUNS  := $(foreach level,hxc_slice hxc_top,cell-origins-$(level))
+.PHONY: cell-origins $(CELL_ORIGINS_RUNS)
+cell-origins: $(CELL_ORIGINS_RUNS)
+
+$(CELL_ORIGINS_RUNS): cell-origins-%:
+	@mkdir -p $(CELL_ORIGINS_DIR)
+	@rm -f $(CELL_ORIGINS_DIR)/$@.txt
+	@echo "$@: log in $(CELL_ORIGINS_DIR)/$@.log"
+	ODB=$(CELL_ORIGINS_BUILD)/$*/results/6_final.odb NETLIST=$(CELL_ORIGINS_BUILD)/$*/results/1_2_yosys.v \
+	REPORT=$(CELL_ORIGINS_DIR)/$@.txt \
+	  $(FLAT_PNR) $(OWN_CHECKS_DIR)/cell_origins.tcl > $(CELL_ORIGINS_DIR)/$@.log 2>&1 \
+	  || (if [ -s $(CELL_ORIGINS_DIR)/$@.txt ]; then cat $(CELL_ORIGINS_DIR)/$@.txt; else tail -20 $(CELL_ORIGINS_DIR)/$@.log; fi; exit 1)
+	@cat $(CELL_ORIGINS_DIR)/$@.txt
+
 .DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
