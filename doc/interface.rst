@@ -86,7 +86,9 @@ egr_credit     in    1      Credit pulse, one cycle for one credit
 A word transfers in a cycle in which both ``ing_valid`` and ``ing_ready`` are
 high. ``ing_ready`` is low while the slice is in reset and during the memory
 clear that follows it, and high at every other time. Every output of the line
-edge comes from a register.
+edge comes from a register that drives that port alone, placed beside its
+pin. Where the slice's logic needs the same value (``ing_ready`` and
+``ing_frame``), it reads a copy of the register.
 
 Fabric edge
 ~~~~~~~~~~~

@@ -32,6 +32,7 @@ module hxc_ingress #(
 
   logic         port_clock;
   logic [255:0] port_data;
+  logic         port_ready;
   logic         port_valid;
   logic         port_parity;
   logic         port_open;
@@ -60,16 +61,19 @@ module hxc_ingress #(
     port_data <= ing_data;
   end
 
-  // Keep ing_ready low from the edge that samples the reset
+  // Keep ing_ready low from the edge that samples the reset. The port logic
+  // reads its own copy, so that the port's register drives the pin alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ing_ready <= 1'b0;
+      port_ready <= 1'b0;
       port_valid <= 1'b0;
       port_parity <= 1'b1;
       port_open <= 1'b0;
     end else begin
       ing_ready <= rst_core_n & clear_done;
-      port_valid <= ing_valid & ing_ready;
+      port_ready <= rst_core_n & clear_done;
+      port_valid <= ing_valid & port_ready;
       port_parity <= ingress_parity;
       port_open <= ingress_open;
     end

@@ -56,6 +56,7 @@ module hxc_slice (
   logic         frame_started;
   logic         active_calendar;
   logic         tdm_active;
+  logic         ingress_frame;
   logic         ingress_parity;
   logic         ingress_open;
   logic         page_clear;
@@ -141,6 +142,7 @@ module hxc_slice (
     .tdm_active       (tdm_active),
     .ing_sof          (ing_sof),
     .ing_frame        (ing_frame),
+    .ingress_frame    (ingress_frame),
     .ingress_parity   (ingress_parity),
     .ingress_open     (ingress_open),
     .page_clear       (page_clear),
@@ -196,7 +198,7 @@ module hxc_slice (
     .tdm_write_page  (write_page),
     .tdm_write_slot  (write_slot),
     .page_clear      (page_clear),
-    .page_clear_page (ing_frame),
+    .page_clear_page (ingress_frame),
     .read_word       (read_word),
     .fab_rd_data     (fab_rd_data),
     .fab_rd_valid    (fab_rd_valid)

@@ -12,6 +12,7 @@ module hxc_slice_timer (
   output logic       tdm_active,
   output logic       ing_sof,
   output logic       ing_frame,
+  output logic       ingress_frame,
   output logic       ingress_parity,
   output logic       ingress_open,
   output logic       page_clear,
@@ -59,19 +60,23 @@ module hxc_slice_timer (
   assign page_clear = frame_started && calendar_index == 8'd11;
   assign egress_slot_zero = frame_started && calendar_index == 8'd18;
 
-  // Drive ing_sof and ing_frame at T0 - 1 and move the ingress frame at T0
+  // Drive ing_sof and ing_frame at T0 - 1 and move the ingress frame at T0.
+  // The slice's logic reads ingress_frame, a copy of ing_frame, so that the
+  // port's register drives the pin alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ing_sof <= 1'b0;
       ing_frame <= 1'b1;
+      ingress_frame <= 1'b1;
       frame_edge_delayed <= 1'b0;
       ingress_parity <= 1'b1;
       ingress_open <= 1'b0;
     end else begin
       ing_sof <= frame_edge;
-      ing_frame <= ing_frame ^ frame_edge;
+      ing_frame <= ingress_frame ^ frame_edge;
+      ingress_frame <= ingress_frame ^ frame_edge;
       frame_edge_delayed <= frame_edge;
-      ingress_parity <= ing_frame;
+      ingress_parity <= ingress_frame;
       ingress_open <= ingress_open | frame_edge_delayed;
     end
   end

@@ -8,7 +8,9 @@ if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
 
 # Put a buffer before each output port whose net also feeds logic, or whose
 # driver is no buffer. The scan chains are stitched after the ports were
-# buffered, so each chain's last flop drives its scan output directly.
+# buffered, so each chain's last flop drives its scan output directly. A
+# driver kept from repair, such as a slice's line output inverter, is sized
+# for its port already and drives it alone.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set count 0
@@ -21,7 +23,8 @@ foreach bterm [$block getBTerms] {
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set buffered [string match BUF* [[[$iterm getInst] getMaster] getName]]
+      set driver [$iterm getInst]
+      set buffered [expr {[string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]}]
     } else {
       incr loads
     }

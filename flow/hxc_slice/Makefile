@@ -18,7 +18,7 @@ CTS_MAX_SKEW = 15
 FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/floorplan.tcl $(HERE)/macros.tcl $(HERE)/tapcell.tcl \
   $(HERE)/pdn.tcl $(COMMON)/count_cells.py $(COMMON)/pins.tcl $(COMMON)/bands.tcl $(COMMON)/scan_swap.tcl
 FLOORPLAN_SETTINGS = $(SLICE_UTILIZATION) $(SLICE_OUTLINE)
-PLACE_SCRIPTS = $(COMMON)/scan_stitch.tcl
+PLACE_SCRIPTS = $(HERE)/line_outputs.tcl $(COMMON)/scan_stitch.tcl
 CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(COMMON)/cts_repair.tcl
 ROUTE_SCRIPTS = $(COMMON)/route_eco.tcl
 FINAL_SCRIPTS = $(COMMON)/final_constraints.tcl

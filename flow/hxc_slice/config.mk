@@ -44,9 +44,22 @@ export SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 export HXC_SCAN_FREE = 1
 
 # Placement. The pins are placed with the floorplan, so the first global
-# placement is the timing-driven one, and the chains are stitched after it.
+# placement is the timing-driven one. After it each line output register is
+# packed beside its pin, with its output inverter as the port's driver, and
+# then the chains are stitched (line_outputs.tcl).
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/line_outputs.tcl
+
+# Line output registers and their drivers. The LVT SDFHx1 reaches the pin
+# about 30 ps sooner at SS than the RVT one. SDFHx4 is 20 ps faster still,
+# but with it the slice's tree came out 30 ps longer (latency 273 to 284 ps
+# against 241 to 247 ps), and the top's stations follow that latency. Each
+# port takes the inverter of the list with the most slack at its load, and
+# each register's step in its chain gets a buffer of its own.
+export LINE_OUTPUT_PORTS       = ing_* egr_*
+export LINE_OUTPUT_REGISTER    = SDFHx1_ASAP7_75t_L
+export LINE_OUTPUT_DRIVERS     = INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx3_ASAP7_75t_L INVx4_ASAP7_75t_L
+export LINE_OUTPUT_SCAN_BUFFER = BUFx2_ASAP7_75t_R
 
 # Clock tree. The SRAM clock pins stay on the net, and the tree builder
 # gives each a leaf buffer of its own on the register tree, balanced with
@@ -68,6 +81,9 @@ export HOLD_SLACK_MARGIN = 6
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/route_eco.tcl
 export ROUTE_HOLD_MARGIN     = 6
 export ROUTE_SETUP_MARGIN    = 5
+# Keep the nets from the line output registers to their drivers, as before
+# routing, so that no hold cell goes between them
+export ROUTE_KEEP_NETS       = line_output_*
 
 # Final report, from the register that sign-off counts the ports from
 export PRE_FINAL_REPORT_TCL = $(FLOW_COMMON_DIR)/final_constraints.tcl
