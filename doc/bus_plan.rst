@@ -274,7 +274,11 @@ The net between a repeater and its station is named
 ``fab_repeater_<k>_<pin>_hop``. The routed hold repair leaves these hops
 alone (``ROUTE_KEEP_NETS`` in the top's settings) and puts its hold cells on
 the short nets between repeaters and pins: a hold cell at the head of a hop
-drove it with a slew of 0.415 ns (top route 02). The last column counts the
+drove it with a slew of 0.415 ns (top route 02). It also keeps the cell that
+drives each hop, the repeater or the station's register or inverter, at the
+size that the placed repair gave it: with the barred delay cells out of its
+reach, it had shrunk a station inverter on a 130 um hop to ``INVx1`` (flat
+timing 02). The last column counts the
 other buffers and inverters that the hops of each slice pass, from the
 repairs; the inner slices' hops pass 389 to 635 of them.
 
