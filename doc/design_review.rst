@@ -5,8 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults that they could show. A second review
 of the plan and the requirements added four cases, listed after the first
-seventeen. The table keeps each failing case, its severity, the fix that the
-plan and the specification took, and the test or run that covers it.
+seventeen. The top's clock distribution, designed later from the floorplan,
+had a review of its own before it was built (Top clock review). The tables
+keep each failing case, its severity, the fix that the plan and the
+specification took, and the test or run that covers it.
 
 First review
 ------------
@@ -221,3 +223,112 @@ Second review
        granting reads until it is empty. RING_STATUS shows when it is.
      - Bench run ``test=rings`` (a disabled ring drains, RING_STATUS shows it
        empty, and the resize is then accepted).
+
+Top clock review
+----------------
+
+The design of the top's ``clk_core`` tree in the specification (Clocks, Top
+tree and Branches and their balance) was reviewed before it was built, by a
+reviewer who had no part in it and was given the requirements and the
+specification's clock and floorplan sections. The reviewer worked cases from
+the kit's Liberty tables and the layers' resistance and capacitance, ran no
+flow, and found eight faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The balance runs after the tree on estimated wires, single width on
+       M5, and is never redone. Routed at double width on M7, an outer
+       slice's 124 um of extra leaf wire takes about 8 ps where the estimate
+       gives 26, so its stations would land about 18 ps after its port
+       registers.
+     - serious
+     - After detailed routing, on the extracted wires, the pin drivers,
+       leaves, delay lines and trims are sized again
+       (``clock_rebalance.tcl``), and each slice pin has a driver beside it,
+       so that the long leaf wire no longer sets the pin's slew.
+     - ``make port-skew`` at SS and FF on the routed top, builds C to I of
+       top clock 01.
+   * - 2
+     - The 20 ps budget does not close. Half a station subtree's bound, half
+       the port registers' spread, the balance tolerance and the partner
+       offset add to about 19 ps before routing, and a trim that can only
+       add a whole buffer (17 ps at least at SS) leaves up to 8.5 ps.
+     - serious
+     - Trims go ahead of the leaf, so the pin and its stations share them.
+       Every group gets a trim of its own, and the routed sizing can speed
+       or slow each. The target is the port registers' own mean, not the
+       slice's whole tree. Open: the check misses by up to 1.4 ps on three
+       of sixteen slice and corner cases.
+     - ``make port-skew`` (top clock 01, build G).
+   * - 3
+     - A line port counts from the spine register nearest the mean arrival,
+       which shares only the root and repeater with a slice's line registers.
+       The derate on the rest, about 40 ps at SS, takes about 30 ps of clock
+       reconvergence credit from ``egr6_data[213]``.
+     - serious
+     - Open. The line ports are measured flat at SS and FF in both modes.
+       No port budget moves at one level alone.
+     - ``make flat-timing`` (top clock 01).
+   * - 4
+     - Only SS is balanced. Light buffers run at 0.55 to 0.67 of their SS
+       delay at FF by threshold, the slices' trees at 0.61, so a station
+       line lands up to 10 ps off at FF.
+     - moderate
+     - Delay lines and trims use RVT and LVT clock buffers, as the slices'
+       trees do, and the routed sizing may also take SLVT. It holds FF to
+       within 8 ps of its target before SS gives way, since a station
+       branch falls to 0.50 of its SS delay at FF and the slice's tree to
+       0.565.
+     - ``make port-skew-ff`` (top clock 01, builds F to H).
+   * - 5
+     - The derate on unshared clock paths is not in the budgets: 26 ps of
+       setup at SS and 16 ps of hold at FF between a station and its slice,
+       41 and 25 ps between the spine and a station.
+     - moderate
+     - Open. Measured by the sign-off's slack groups and ``make
+       bus-timing``.
+     - Top sign-off slack (top clock 01).
+   * - 6
+     - Scan chains stitched by location cross from the spine branch to the
+       station branches without lockup latches, and each hop needs about 33
+       ps of hold at FF.
+     - moderate
+     - The flow's hold repair sees the shift paths (``scan_en`` free in the
+       flow's constraints), and the shift mode is timed at sign-off.
+     - Sign-off shift-mode hold at FF (top clock 01).
+   * - 7
+     - The reset's last register before each slice
+       (``column_rst_n[k]``) was sorted by hierarchy into the spine branch,
+       and the skew check covers only ``fab_*``.
+     - minor
+     - ``clock_trunk.tcl`` puts each ``column_rst_n[k]`` on station branch k
+       (``CLOCK_RESET_STATIONS``).
+     - The trunk script's branch counts (46 registers on each station
+       branch).
+   * - 8
+     - The station target was taken from the timing view, which gives the
+       least and greatest clock tree path over every register of the slice
+       (195 and 243 ps at 20 ps slew), not the port registers' 230.6 ps.
+     - minor
+     - The slice's abstract step writes the port registers' mean clock
+       arrival beside each view (``hxc_slice_<corner>.clock``), and the top
+       adds the view's own change of clock tree path with the pin's slew.
+     - ``clock_balance.tcl`` stops when the file is missing; the abstract
+       step stops when it finds no port register.
+
+The reviewer found no fault in the slice pins at FF on routed wires, the far
+stations of a slice beyond what the table lists, the AHB handshake (both
+sides of each crossing are launched on ``clk_ahb`` and captured on
+``clk_core``, so the tree's latency cancels), an idle gated group (static
+timing and the mean-arrival balance do not depend on the gate's state), the
+trunk stages' loads (about 31 fF each), the room for delay lines, the M7
+tracks over an inner slice (3,630 free against 717 used) and the TDM latency,
+which the tree does not change.

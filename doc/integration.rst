@@ -45,7 +45,8 @@ setup and hold checks at every input but ``fab_egr_sof``, which no logic
 reads, clock-to-output arcs, the clock's insertion delay and no combinational
 arc. The top's have no arc at ``ahb_htrans[0]``, which the AHB-Lite slave does
 not read because NONSEQ and SEQ differ only in bit 0. Their source latency is
-zero.
+zero. Beside each of the slice's views, the same session writes the mean clock
+arrival of its fabric port registers (``hxc_slice_<corner>.clock``).
 
 ASAP7 has one set of extraction rules, with one model and no spread for
 process or temperature. The three parasitics files of a level are therefore
@@ -176,12 +177,17 @@ Clock         Period    Mode        Reaches
 both          10 ns     scan shift  every chain, the two clocks in phase
 ============  ========  ==========  ==============================================
 
-Both clock ports assume a ``BUFx4_ASAP7_75t_L`` driver. The top's tree
-balances each slice's clock pin against the spine's registers by the insertion
-delay in the slice's view, not the slices against each other: one built tree
-brought their pins 36 ps apart at SS. A step after the tree brings each near
-their median (the specification's Clocks section), and on flow run 21 they
-stand 19 ps apart by the tree step's estimates (the run record Top IR drop).
+Both clock ports assume a ``BUFx4_ASAP7_75t_L`` driver. The top's
+``clk_core`` tree is a designed trunk to a leaf and a pin driver for each
+slice, with each slice's stations on a branch under its leaf and the spine's
+logic on a branch from the centre, each branch balanced to the slice port
+registers' mean clock arrival (the specification's Clocks section). That mean
+comes from a file that the slice's abstract step writes beside each timing
+view, ``hxc_slice_<corner>.clock``, from an ideal edge at the slice's clock
+pin. An integrator who uses the slice elsewhere clocks the logic that talks
+to its fabric ports by that figure, plus the view's own change of clock
+tree path with the pin's slew. On build G of the run record Top clock 01 the
+slice pins stand within 3.6 ps of each other at SS.
 
 Each reset asserts asynchronously and is released through a two-stage
 synchronizer. Every other register uses a synchronous reset or none, so the

@@ -140,25 +140,160 @@ Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind one wrapper, with the test
 enable tied to ``test_mode``. They gate the wide data registers on their valid
 bits. The SRAM clock pins hang on the register tree.
 
-Both levels build their trees to a bound of 15 ps of skew, without regard to
-the data paths, so that routing keeps 5 ps of the 20 ps that the station to
-slice port registers may take. Without the bound, the slice's tree builder
-spent skew on timing, and its own fabric port registers spread over 20.2 ps
-at SS, the read data registers after the egress input registers (slice skew
-01).
+Both levels bound their tree builder's skew to 15 ps, without regard to the
+data paths, so that routing keeps 5 ps of the 20 ps that a station and the
+slice port registers that it talks to may take. Without the bound, the
+slice's tree builder spent skew on timing, and its own fabric port registers
+spread over 20.2 ps at SS, the read data registers after the egress input
+registers (slice skew 01).
 
-At the top, the tree builder balances each slice's clock pin against the
-spine's registers by the insertion delay of the slice's timing view, but not
-the slices against each other, and one built tree brought their pins 34 ps
-apart at SS. The line ports of every slice count from the spine's register
-nearest the mean clock arrival, so a slice clocked early loses setup margin
-on its line inputs and one clocked late loses hold margin. After the tree,
-each slice pin more than 3 ps from the slices' median gets a driver of
-another size on its own leaf net, or a delay buffer after it, the one that
-brings it nearest the median, before timing repair (top IR drop record).
-The step can slow an early pin only by a whole delay cell and speed a late
-one only by its driver, so on the slice of sign-off 06 the pins still stood
-474 to 500 ps down the tree at SS.
+Slice tree
+~~~~~~~~~~
+
+The slice's tree is built by the tree builder over its 3,761 registers and
+14 SRAM clock pins. On sign-off 06 its registers stood 195 to 243 ps behind
+the slice's clock pin at SS (the timing view's least and greatest clock tree
+path at 20 ps of input slew), and the fabric port registers 230.6 ps. Five
+buffer levels set it, each 37 to 69 ps at SS: the root (``BUFx12``, fanout
+5), two levels that fan out across the slice with little load (a ``BUFx24``
+at 32 fF takes 69 ps, most of it the cell's own delay), the clock gates'
+level and the leaves (``BUFx10``, 16 to 26 registers each). A shallower tree
+is discussed under Top tree.
+
+Top tree
+~~~~~~~~
+
+The top's ``clk_core`` tree is designed from the floorplan rather than left
+to the tree builder, because the slices carry 230 ps of their own tree, and
+everything that exchanges data with a slice must be clocked that much later
+than the slice's clock pin. The tree has three parts:
+
+* A trunk from the ``clk_core`` port to eight leaf drivers, one per slice,
+  whose branches are mirror images of each other.
+* Under each leaf driver, the slice's clock pin and a station branch, which
+  carries the clock gates and registers of the stations that talk to that
+  slice. A station and the slice's port registers thus share the whole path
+  down to the leaf driver.
+* A spine branch from the trunk's centre, which carries the calendar
+  arbiter, the cell scheduler, the crossbar, the configuration router, the
+  frame timer and the core side of the AHB handshake.
+
+Each branch starts with a delay line of clock buffers, which brings the mean
+clock arrival of its registers to that of the slices' port registers. The
+tree builder builds only the subtrees under the branches, one for every
+group of registers on a clock gate and one for each branch's ungated
+registers. ``clk_ahb`` keeps a tree of its own from the tree builder.
+
+The trunk runs along the spine's centre line and up and down the columns.
+The slice clock pins lie 121.6 um from each slice's line edge on its fabric
+edge, so the west column's pins share one x and the east column's pins its
+mirror image, and the trunk's cells sit on those lines
+(``flow/hxc_top/clock_trunk.tcl``, which finds the port, the slices and
+their pins by query and takes every place from the floorplan's figures):
+
+============  =====  ========================================  ==============
+Cell          Count  Place                                     Drives
+============  =====  ========================================  ==============
+Root          1      west edge strip, at the port              141.7 um
+Repeater      1      spine centre line, halfway to the centre  141.7 um
+Centre        2      die centre, one for each column           147.1 um
+Column        4      column's pin line, spine centre line, one 54 um
+                     for each side
+Leaf          8      station band, on the column's pin line    6 um (inner),
+                                                               130.2 um
+                                                               (outer)
+Pin driver    8      beside the slice's clock pin, in the      2 um
+                     band or the row channel
+============  =====  ========================================  ==============
+
+The root, repeater, centre and column cells are ``BUFx16f_ASAP7_75t_R``,
+each driving its wire and two cells of the next level, so no trunk stage
+sees more than about 35 fF. The leaves and pin drivers are
+``BUFx12f_ASAP7_75t_R``. An outer slice's leaf drives 124 um more wire than
+an inner slice's, across the inner slice on M7 (which the slices leave
+free). Without the pin drivers, that wire gave the outer slices' pins 85 to
+90 ps of slew at SS, and the slice's own tree grows with the pin's slew while
+a wire's delay does not fall from SS to FF as a buffer's does, so their
+stations came 15 ps early at FF (top clock 01). With them, every pin sees 15
+to 17 ps. The inner leaves are trimmed after the tree is built: each slice
+whose port registers stand more than 3 ps before the latest slice's gets up
+to two clock buffers ahead of its leaf, of the size and threshold (RVT or
+LVT) that brings it nearest, so that the trim delays the pin and its stations
+alike.
+
+The trunk's nets route on M4 to M7 at twice the width and spacing of a
+signal wire. The plan, from the kit's Liberty tables at 20 ps of input slew
+and the layers' resistance and capacitance at double width:
+
+==============================  =======  =======  ====================
+Arrival                         SS (ps)  FF (ps)  Build G (top clock
+                                                  01), SS / FF
+==============================  =======  =======  ====================
+Centre cells' input             128      86
+Column cells' input             200      134
+Leaf drivers' input             249      162
+Outer slice clock pin           337      215      322.3 to 325.0 /
+                                                  210.3 to 211.5
+Inner slice clock pin, trimmed  337      215      321.4 to 322.3 /
+                                                  203.2 to 204.0
+==============================  =======  =======  ====================
+
+Every slice pin of build G is within 5% of the plan. The slice port
+registers stand about 215 ps (SS) and 125 ps (FF) behind the pin in that
+build's flat timing.
+
+Branches and their balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each leaf driver also drives the station branch of its slice. A station
+branch carries the four station clock gates, the 45 ungated station
+registers and the reset's last register before the slice
+(``column_rst_n[k]``). Each branch (eight station branches and the spine
+branch) starts with a head buffer (``BUFx16f_ASAP7_75t_R``) at its tap, which
+drives the branch's clock gates and a root buffer at the middle of its
+ungated registers. A station head drives its gates itself. The tree builder
+builds the tree under each gate and each root buffer, and under the spine's
+head, whose eighteen gates lie around the crossbar. Then, at SS:
+
+#. The target of a station branch is its slice pin's arrival plus the mean
+   clock arrival of the slice's fabric port registers. The slice's abstract
+   step writes that mean beside each timing view (``hxc_slice_slow.clock``),
+   from an ideal edge at the slice's clock pin, and the top adds the view's
+   own change of clock tree path between that edge and the pin's slew. The
+   spine's target is the mean of the eight.
+#. The branch's delay line grows ahead of its head, one clock buffer at a
+   time, until its latest group's mean register arrival is 20 ps before the
+   target (``CLOCK_TRIM_ALLOWANCE``). A branch whose latest group is later
+   than that already gets the head of the size that brings it nearest.
+#. Every group then gets one to four clock buffers at its own root, until
+   its mean arrival is within 3 ps of the target, so that the sizing on the
+   routed wires has a cell to size in each group.
+
+The delay lines and trims use RVT and LVT clock buffers (``CLOCK_TRIM_CELLS``),
+as the slices' trees do. The balance after the tree reads clock wires as the
+tool estimates them, by layer but not at double width, and an outer slice's
+leaf wire came out about 20 ps faster once routed. So after detailed routing,
+on the extracted wires (``flow/hxc_top/clock_rebalance.tcl``, from the routed
+repair), the pin drivers, leaves and trims are sized again to the median of
+the slices' port register arrivals, and then each branch's delay line and
+head and each group's trims, one cell after another from the load back, each
+taking the size and threshold (RVT, LVT or SLVT) that brings its registers
+nearest their targets. A station branch falls to about 0.50 of its SS delay
+at FF and the slice's tree to 0.565, so the routed sizing holds SS to its
+target and FF to within 8 ps of its own (``CLOCK_FAST_ALLOWANCE``) before SS
+gives way. Cells keep their places, and the repair's legalizing and
+incremental route mend their neighbours and pins. The trunk, the delay lines
+and the trims are kept from timing repair.
+
+A shallower slice tree would shorten every delay line and the clock path
+that the 5% derate applies to. Two changes to the slice's tree were built:
+clock wires estimated on M5 during the tree left it exactly as it was,
+since the tree builder prices its trunks by the layers on which they will
+be routed. A buffer list of ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` alone
+took the slow view's clock tree path from 192 to 240 ps down to 171 to 224
+ps, and raised the tree's own skew from 8.0 to 10.8 ps (slice clock 01). It
+is not kept: 16 ps less on each side of a station hop saves under 2 ps of
+derate, against 3 ps of the slice's 15 ps skew bound.
 
 Resets
 ------
@@ -238,6 +373,20 @@ The egress data pins (``fab_egr_*``) sit at the west end of the south edge,
 because the ECC stage closes only when they lie within about 120 um of the line
 edge.
 
+Each line output leaves the slice from a register of its own, an LVT
+``SDFHx1``, packed with its output inverter in the row nearest its pin at the
+west end of the logic band, within 10 um of the pin
+(``flow/hxc_slice/line_outputs.tcl``, after the first global placement and
+before the chains are stitched). The inverter, the only cell between the
+register's QN and the pin, takes the size of ``INVx1`` to ``INVx4`` with the
+most slack at the pin's load and is kept from repair, and so is the net from
+the register to it. Each register's scan output gets a buffer of its own, so
+that hold repair on the chain stays off the port's path. Left to the placer,
+these registers stood 4 to 128 um from their pins, and ``egr_sof`` left the
+slice 481 ps after the clock pin at SS in the view, against 337 to 376 ps
+for every line output now (line outputs 01). ``ing_ready`` and ``ing_frame``
+also feed the slice's logic, which reads a copy of each register.
+
 Slice signals use M1 to M6. A third of the M6 tracks, spread evenly over the
 whole slice, is blocked for the top's trunks, so the macro pin channels and the
 logic band both keep two thirds of their M6. Supply straps use M5 and M6, and
@@ -304,6 +453,15 @@ The plan gave the edge strips 5 um. Each slice's 520 line pins lie within
 all meet in the strip beside it. In 5 um the global router found 509 tracks
 for the 912 nets that must leave the strip beside slice 5 (GRT-0116), so the
 strips are 15 um (top clock tree 01).
+
+A line output has its port buffer and nothing else at the top. Each port
+buffer (``BUFx6f_ASAP7_75t_SL``) is fixed in the strip on its slice pin's
+row, against the slice's edge, before global placement
+(``flow/hxc_top/port_buffers.tcl``), and both its nets are kept from repair.
+Left to the placer, the buffers stood up to 13 um from their pins' rows, and
+repair put up to six more cells on a line output's 15 um (flat timing 02).
+The strip was not full: beside slice 2 the line ports' own cells took 120 of
+its 1,685 um2.
 
 The outer slices' fabric buses cross the inner slices on M7, which the slices
 never use, so the partition has no feedthroughs. Stations and repeaters sit

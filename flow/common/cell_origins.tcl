@@ -66,7 +66,7 @@ set added {
   scan_enable  {^scan_enable_\d+_\d+_buffer$}
   ports        {^(input|output|output_buffer)\d+$}
   fabric       {^fab_repeater_\d+_}
-  clock        {^(clkbuf_.+|clkload\d+|slice_clock_delay\d*|clock_(trunk|leaf|station|spine)_?.*)$}
+  clock        {^(clkbuf_.+|clkload\d+|slice_clock_delay\d*|clock_(trunk|leaf|pin|station|spine)_?.*)$}
   hold         {^hold\d+$}
   repair       {^(rebuffer|split|wire|max_cap|max_length|load_slew|remap)\d+$}
 }

@@ -55,8 +55,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "route_eco: [llength $hop_drivers] hop drivers kept from resizing"
 
-# Repair hold, then setup with the fabric nets kept again, and legalize
+# Size the clock's balance cells again on the routed wires, where the level
+# has them, then repair hold, then setup with the fabric nets kept again, and
+# legalize
 global_route -start_incremental
+if {[info exists ::env(ROUTE_CLOCK_TCL)]} {
+  source $::env(ROUTE_CLOCK_TCL)
+  source $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+}
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 foreach net $kept {
   $net setDoNotTouch 1

@@ -207,7 +207,7 @@ ABSTRACT_VIEWS = $(BUILD)/$(LEVEL).lef $(foreach view,$(VIEW_CORNERS),$(BUILD)/$
 ABSTRACT_INPUTS = $(RESULTS)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_SPEF) $(SDC) \
   $(COMMON_DIR)/abstract_lef.tcl $(COMMON_DIR)/abstract_view.tcl $(COMMON_DIR)/pins.tcl $(COMMON_DIR)/stages.mk $(BUILD)/kit.mk \
   $(foreach view,$(VIEW_CORNERS),$(KIT_LIB_FILES_$(word 1,$(subst :, ,$(view)))))
-$(eval $(call stage_inputs,abstract,$(ABSTRACT_INPUTS),$(ABSTRACT_SOURCE) $(ABSTRACT_SDC_SWITCHES)))
+$(eval $(call stage_inputs,abstract,$(ABSTRACT_INPUTS),$(ABSTRACT_SOURCE) $(ABSTRACT_SDC_SWITCHES) $(PORT_REGISTER_PORTS)))
 
 abstract: $(ABSTRACT_VIEWS)
 
@@ -222,6 +222,7 @@ $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/abstract.inputs
 	$(ABSTRACT_SDC_SWITCHES) ODB=$(RESULTS)/$(ABSTRACT_SOURCE).odb STAGE=$(ABSTRACT_SOURCE) \
 	SPEF=$(RESULTS)/$(ABSTRACT_SOURCE).spef SDC_FILE=$(SDC) PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
 	LIB_FILES='$(KIT_LIB_FILES_$*)' CELL=$(TOP) LIBRARY=$(TOP)_$* VIEW=$@ VIEW_SDC=$(LOGS)/abstract_$*.sdc \
+	VIEW_CLOCK=$(BUILD)/$(LEVEL)_$*.clock $(if $(PORT_REGISTER_PORTS),PORT_REGISTER_PORTS='$(PORT_REGISTER_PORTS)') \
 	  $(PNR) $(COMMON_DIR)/abstract_view.tcl > $(LOGS)/abstract_$*.log 2>&1 || (tail -20 $(LOGS)/abstract_$*.log; exit 1)
 	@sed -n '/^abstract:/p' $(LOGS)/abstract_$*.log
 
@@ -231,4 +232,4 @@ print-%:
 
 clean:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(BUILD)/objects $(BUILD)/*.inputs $(BUILD)/synth $(BUILD)/kit.mk \
-	  $(ABSTRACT_VIEWS)
+	  $(ABSTRACT_VIEWS) $(BUILD)/$(LEVEL)_*.clock

@@ -33,5 +33,9 @@ FLOORPLAN_GENERATOR = mkdir -p $(REPORTS) && python3 $(HERE)/floorplan.py --netl
 # arcs, and no driving cells
 ABSTRACT_SDC_SWITCHES = HXC_TIMING_VIEWS=1 HXC_SCAN_FREE=1
 
+# The top clocks its stations by the fabric port registers' clock arrival,
+# written beside each view
+PORT_REGISTER_PORTS = fab_*
+
 include $(HERE)/../../tools/flow.mk
 include $(COMMON)/stages.mk

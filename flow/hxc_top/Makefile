@@ -10,8 +10,11 @@ SLICE_LIB_SLOW ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_slow.lib)
 SLICE_LIB_TYP  ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_typ.lib)
 SLICE_LIB_FAST ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_fast.lib)
 SLICE_GDS      ?= $(abspath $(HERE)/../../build/hxc_slice/results/6_final.gds)
-export SLICE_LEF SLICE_LIB_SLOW SLICE_LIB_TYP SLICE_LIB_FAST SLICE_GDS
-KIT_SETTINGS = $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYP) $(SLICE_LIB_FAST) $(SLICE_GDS)
+SLICE_CLOCK_SLOW ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_slow.clock)
+SLICE_CLOCK_FAST ?= $(abspath $(HERE)/../../build/hxc_slice/hxc_slice_fast.clock)
+export SLICE_LEF SLICE_LIB_SLOW SLICE_LIB_TYP SLICE_LIB_FAST SLICE_GDS SLICE_CLOCK_SLOW SLICE_CLOCK_FAST
+KIT_SETTINGS = $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYP) $(SLICE_LIB_FAST) $(SLICE_GDS) $(SLICE_CLOCK_SLOW) \
+  $(SLICE_CLOCK_FAST)
 
 # Check the slice abstract before any stage reads it
 ifeq ($(filter clean,$(MAKECMDGOALS)),)
@@ -23,8 +26,10 @@ endif
 FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/place_slices.tcl $(HERE)/pins.tcl $(HERE)/pdn.tcl \
   $(HERE)/bumps.tcl $(COMMON)/scan_swap.tcl $(SLICE_LEF) $(SLICE_LIB_SLOW)
 PLACE_SCRIPTS = $(HERE)/port_buffers.tcl $(HERE)/repeaters.tcl $(HERE)/stations.tcl $(HERE)/rows.tcl $(HERE)/stitch.tcl $(HERE)/repair_place.tcl $(COMMON)/scan_stitch.tcl
-CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(HERE)/balance_slices.tcl $(COMMON)/cts_repair.tcl $(SLICE_LIB_FAST)
-ROUTE_SCRIPTS = $(COMMON)/route_eco.tcl $(HERE)/line_inputs.tcl
+CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(HERE)/clock_trunk.tcl $(HERE)/clock_balance.tcl $(HERE)/clock_common.tcl \
+  $(HERE)/rows.tcl $(COMMON)/cts_repair.tcl $(SLICE_LIB_FAST) $(SLICE_CLOCK_SLOW)
+ROUTE_SCRIPTS = $(COMMON)/route_eco.tcl $(HERE)/line_inputs.tcl $(HERE)/clock_rebalance.tcl $(HERE)/clock_common.tcl \
+  $(SLICE_CLOCK_SLOW) $(SLICE_CLOCK_FAST) $(SLICE_LIB_SLOW)
 FINAL_SCRIPTS = $(HERE)/final_report_rc.tcl $(COMMON)/final_constraints.tcl $(SLICE_GDS)
 
 # Station to slice port register skew is budgeted at 20 ps, so the tree is

@@ -76,20 +76,40 @@ export DONT_BUFFER_PORTS  = 1
 export PORT_INPUT_BUFFER  = BUFx4_ASAP7_75t_SL
 export PORT_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_SL
 
-# Clock tree. The tree builder balances each slice's clock pin against the
-# spine's registers by the insertion delay of the slice's timing view, and
-# timing repair waits for the tree, so that the port budgets count from it.
+# Clock tree. clock_trunk.tcl builds the core clock's trunk from the port to
+# a leaf driver beside each slice, with a station branch under each leaf and
+# a spine branch at the centre, and the tree builder builds only under the
+# branches and on clk_ahb. clock_balance.tcl then brings the leaves together
+# and each branch to the slices' port register clock arrival, before the
+# repair. Timing repair waits for the tree, so that the port budgets count
+# from it.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL  = $(FLOW_COMMON_DIR)/output_buffers.tcl
-export POST_CTS_TCL = $(TOP_FLOW_DIR)/balance_slices.tcl
-# The tree builder does not balance the slices' clock pins against each
-# other: balance_slices.tcl brings each within 3 ps of their median where a
-# driver size or delay cell on its own leaf net can, before the repair.
-export SLICE_MACRO           = hxc_slice
-export SLICE_CLOCK_PIN       = clk_core
-export SLICE_CLOCK_TOLERANCE = 3
-export SLICE_CLOCK_CELLS     = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
-  BUFx12f_ASAP7_75t_R
+export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_balance.tcl
+export SLICE_MACRO       = hxc_slice
+export SLICE_CLOCK_PIN   = clk_core
+export CLOCK_TRUNK_CELL  = BUFx16f_ASAP7_75t_R
+export CLOCK_LEAF_CELL   = BUFx12f_ASAP7_75t_R
+export CLOCK_PIN_CELL    = BUFx12f_ASAP7_75t_R
+export CLOCK_BRANCH_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_OTHER_ROOTS = clk_ahb
+export CLOCK_RESET_STATIONS = column_rst_n\\?\[(\d+)\\?\]
+export CLOCK_BALANCE_TOLERANCE = 3
+# A branch's delay line stops this far (ps) before its target, and every
+# group's own trim, at least one buffer, makes up the rest
+export CLOCK_TRIM_ALLOWANCE = 20
+# The balance on the routed wires holds FF to its target within this (ps)
+# before it gives up SS for it
+export CLOCK_FAST_ALLOWANCE = 8
+export CLOCK_TRIM_CELLS  = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+  BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+  BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# The balance on the routed wires may also take SLVT, whose delay falls
+# less from SS to FF, to bring both corners to their targets
+export CLOCK_ROUTED_CELLS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+  BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export CLOCK_HEAD_CELLS  = BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 6
 export CLOCK_WIRE_LAYER  = M5
 
@@ -109,6 +129,8 @@ export LINE_INPUT_BUFFERS    = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP
 # The hops over the inner slices stay as planned: hold cells go on the short
 # nets between repeaters and pins, where a hold cell can't drive a hop
 export ROUTE_KEEP_NETS       = fab_repeater_*_hop
+# The clock's trims and delay lines are sized again on the routed wires
+export ROUTE_CLOCK_TCL       = $(TOP_FLOW_DIR)/clock_rebalance.tcl
 
 # Final report. The platform gives M8 and M9 no resistance.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report_rc.tcl
