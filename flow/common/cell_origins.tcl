@@ -63,7 +63,7 @@ if {$modules != 1 || [dict size $synthesized] == 0} {
 # Name the classes of the cells that the flow adds, by the names that
 # their steps give them
 set added {
-  scan_enable  {^scan_enable_\d+_\d+_buffer$}
+  scan_enable  {^(scan_enable_\d+_\d+_buffer|line_scan_buffer\d+)$}
   ports        {^(input|output|output_buffer)\d+$}
   fabric       {^fab_repeater_\d+_}
   clock        {^(clkbuf_.+|clkload\d+|slice_clock_delay\d*|clock_(trunk|leaf|pin|station|spine)_?.*)$}
@@ -124,7 +124,7 @@ set instances [llength [$block getInsts]]
 # Print the table. Logic cells get a share of the placed cells and of all
 # instances, blocks and physical cells of all instances alone.
 set logic {
-  synthesized "synthesized logic" scan_swap "scan swap" scan_enable "scan enable tree"
+  synthesized "synthesized logic" scan_swap "scan swap" scan_enable "scan tree and buffers"
   ports "port buffers" fabric "fabric repeaters" clock "clock tree" hold "hold repair"
   repair "setup and slew repair" ties "tie cells"
 }

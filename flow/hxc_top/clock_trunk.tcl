@@ -46,21 +46,22 @@ proc place_near {inst x y status} {
   $inst setPlacementStatus $status
 }
 
-# Make a buffer that drives a new net of the same name. The trunk's cells
+# Make a buffer that drives a new net named after it. The trunk's cells
 # are fixed, and the leaves and a branch's head and root buffer stay
-# movable, since the balance on the routed wires may size them again.
+# movable, since the balance on the routed wires may size them again. A
+# net must not take its cell's own name, which a netlist cannot hold.
 proc buffer {name cell x y {status FIRM}} {
   set inst [odb::dbInst_create $::block [master $cell] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   place_near $inst $x $y $status
   return $inst
 }
 
-# Connect a buffer's input to the named net
+# Connect a buffer's input to the net of the named buffer
 proc drive {name inst} {
-  [$inst findITerm A] connect [$::block findNet $name]
+  [$inst findITerm A] connect [$::block findNet ${name}_net]
 }
 
 # Find the clock port, the slices and their clock pins
@@ -168,7 +169,7 @@ dict for {k slice} $slices {
   # outer slice, so that the pin's slew stays sharp at both corners
   set pin_buffer [buffer clock_pin_$k $::env(CLOCK_PIN_CELL) [dict get $slice x] [dict get $slice y] PLACED]
   drive clock_leaf_$k $pin_buffer
-  move [list [dict get $branches slice_$k]] [$block findNet clock_pin_$k]
+  move [list [dict get $branches slice_$k]] [$block findNet clock_pin_${k}_net]
   lappend trunk_nets clock_pin_$k
 }
 
@@ -182,15 +183,15 @@ set tree_nets {}
 proc branch {name tap x y gates registers tree} {
   set head [buffer $name $::branch_cell $x $y PLACED]
   drive $tap $head
-  set net [$::block findNet $name]
+  set net [$::block findNet ${name}_net]
   move $gates $net
   lassign [middle $registers] rx ry
   set root [buffer ${name}_registers $::branch_cell $rx $ry PLACED]
   drive $name $root
-  move $registers [$::block findNet ${name}_registers]
-  lappend ::tree_nets ${name}_registers
+  move $registers [$::block findNet ${name}_registers_net]
+  lappend ::tree_nets ${name}_registers_net
   if {$tree} {
-    lappend ::tree_nets $name
+    lappend ::tree_nets ${name}_net
   }
   return $head
 }
@@ -212,8 +213,8 @@ if {$left != 1} {
 # Route the trunk at twice the width and spacing, and keep it from repair
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 foreach name $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $name
-  [$block findNet $name] setDoNotTouch 1
+  assign_ndr -ndr clock_trunk -net ${name}_net
+  [$block findNet ${name}_net] setDoNotTouch 1
 }
 foreach name $trunk_nets {
   set inst [$block findInst $name]
