@@ -29,6 +29,12 @@ signoff_slice_04      sign-off    +34.2     0           -2.1       -         0  
 signoff_top_04        sign-off    +7.0      0           +3.8       -         0      353,567 (3)
 signoff_slice_05      sign-off    +27.0     0           +10.7      -         0      29,508 (3)
 signoff_top_05        sign-off    +1.8      0           +0.8       -         0      353,567 (3)
+signoff_slice_06      sign-off    +18.9     0           +11.8      -         0      29,508 (3)
+signoff_top_06        sign-off    +3.8      0           +3.6       -         0      353,567 (3)
+top_clock_01 build G  final       +3.5      0           +5.0 (1)   0 (2)     0      336,410
+signoff_slice_07      sign-off    +17.9     0           +10.6      -         0      29,508 (3)
+signoff_top_07        sign-off    -17.0     -74         -12.7      -         0      353,567 (3)
+signoff_top_07 fixed  sign-off    +10.9     0           -0.9       -         -      353,567 (3)
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
 In the first table's row notes: slice_route_01 (1) tracks over the router's
@@ -43,6 +49,11 @@ by its own extraction; (2) no gcell edge short of physical tracks. top_ir_01 run
 is +2.1 ps; (2) no gcell edge short of physical tracks. signoff_slice_03 and
 signoff_top_03 are the two whole runs of ``make signoff`` from a clean
 checkout (record sign-off 03), on commit bf61b21, before run 21's steps.
+top_clock_01 build G (1) after the routed repair, by its own extraction;
+(2) no gcell edge short of physical tracks. signoff_top_07 timed its clock
+trunk without parasitics (the trunk's nets bore their cells' names);
+signoff_top_07 fixed is the ``--only`` run of the top of 648ec32, without
+DRC.
 
 
 Records
@@ -112,3 +123,14 @@ Records
 * ``bus_lengths_04.rst``: routed length, slack and slew of every bus and
   the plan's repeaters, on the top of sign-off 06.
 * ``views_02.rst``: the hand-off views of sign-off 06 and their read-back.
+* ``line_outputs_01.rst``: each slice line output from a register beside its
+  pin, and the RTL copies of ``ing_ready`` and ``ing_frame``.
+* ``slice_clock_01.rst``: what sets the slice's 230 ps tree, and two
+  shallower trees that were built and not kept.
+* ``top_clock_01.rst``: the top's clock distribution designed from the
+  floorplan, eleven builds of its balance, station skew and flat timing.
+* ``mutants_03.rst``: both levels' mutant draws after the RTL copies, and
+  their survivors.
+* ``signoff_07.rst``: ``make signoff`` from a clean checkout of 001217a,
+  the slice signed off, the top failed on the trunk's net names, and the
+  fixed top's partial run.

@@ -41,6 +41,11 @@ G      F, FF held to within 8 ps before SS gives   21.4, 1         21.1, 2      
        way (kept)
 H      F, routed sizing at SS alone                16.9, 0         25.3, 3         not run
 I      G, leaf nets at signal width                22.7, 2         23.1, 3         not run
+J      G, delay lines and trims of SLVT buffers    19.4, 0         17.9, 0         -14.0 (398 line
+                                                                               inputs) / not run
+K      J, each line input's port buffer fixed on   20.2, 1         18.3, 0         +4.6 / +5.9 (func)
+       its slice pin's row, its nets free for
+       hold cells
 =====  ==========================================  ==============  ==============  ==========================
 
 The causes, in the order that the builds found them:
@@ -59,10 +64,24 @@ The causes, in the order that the builds found them:
   delay does not fall from SS to FF as a buffer's does, so the outer slices'
   stations came 15 ps early at FF (E). A driver beside each pin keeps every
   pin's slew at 15 to 17 ps (F).
-* A station branch falls to about 0.50 of its SS delay at FF, the slice's
-  tree to 0.565. Balanced at SS alone, FF misses on the outer slices (E, H);
-  held to both corners alike, SS misses on all of them (F). G holds FF to
-  within 8 ps of its target before it gives up SS, and is the best found.
+* A station branch of RVT and LVT buffers falls to about 0.50 of its SS
+  delay at FF, the slice's tree to 0.565. Balanced at SS alone, FF misses on
+  the outer slices (E, H); held to both corners alike, SS misses on all of
+  them (F); G holds FF to within 8 ps of its target before it gives up SS,
+  and misses by 1.4 ps at most. Built of SLVT buffers, which fall to about
+  0.65, the delay lines and trims bring every station within the bound at
+  both corners (J), but flat timing then misses setup at SS by 14.0 ps on
+  398 line inputs. Their port delay counts from the register nearest the
+  chip's mean clock arrival, which moved later with the SLVT lines, against
+  an ingress port register that its slice clocks through a gate early in its
+  tree (510 ps against 586 ps on ``ing7_data[125]``), and the top's share of
+  the path holds a hold cell and a ``BUFx2`` that repair put on the 15 um to
+  the slice pin. Fixing each line input's port buffer beside its slice pin,
+  as the line outputs' are, with its nets left free for hold cells and the
+  buffer freed to move where the routed repair resizes it, brings flat
+  timing back (+4.6 ps at SS) and leaves one case 0.2 ps over (K). G is
+  the build signed off (sign-off 07), since it was started before J and K
+  were measured; K is the next change to take.
 
 Build G, per slice
 ------------------
@@ -93,7 +112,10 @@ Sign-off 06's slice pins stood 394.6 to 416.8 ps (SS) and 226.6 to 248.9 ps
 within 3.6 ps at SS and 8.3 ps at FF, about 85 ps earlier at SS.
 
 The top's own flow reported +3.5 ps setup and +5.0 ps hold after the routed
-repair of build G. Its placed cells, by ``make cell-origins``: 101,348, of
+repair of build G. The sign-off's slack group, on the top of build G with
+the trunk's net names fixed (sign-off 07), gave +10.9 ps setup at SS and
+-0.9 ps hold at FF on seven line inputs of slice 7, against +3.8 and +3.6 ps
+in sign-off 06. Its placed cells, by ``make cell-origins``: 101,348, of
 them 11,962 hold cells and 43,061 setup and slew repair cells (101,143,
 12,988 and 41,991 in sign-off 06).
 
@@ -104,8 +126,14 @@ What stays open
 build G, by 1.4 ps at most (21.4 ps at SS on slice 7, 21.1 ps at FF on slice
 1, 20.2 ps at FF on slice 7). What limits it is the branches' SS to FF ratio
 against the slice's, with the slice's own port registers spread over 15.6
-ps (SS) and 18.9 ps (FF) since line outputs 01. Not tried: delay lines
-built from SLVT buffers after the tree, whose delay falls less from SS to FF,
-and a balance after the tree at both corners.
+ps (SS) and 18.9 ps (FF) since line outputs 01. SLVT delay lines meet it
+(J) and break flat timing on the line inputs; with the line input buffers
+fixed beside their pins, flat timing meets again and one case stays 0.2 ps
+over (K: 20.2 ps at SS on slice 6). K changes three things against G:
+``CLOCK_TRIM_CELLS`` lists the SLVT buffers ``BUFx2`` to ``BUFx8``,
+``port_buffers.tcl`` places the line input buffers as it places the
+outputs' without keeping their nets, and ``line_inputs.tcl`` makes a port
+buffer movable before it resizes it. It is not in the repository yet and
+was not signed off.
 
 Not run on these builds: the whole sign-off, and flat timing of H and I.
