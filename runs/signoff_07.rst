@@ -69,13 +69,16 @@ the slice of this build's sources, gave::
     FAIL  slack        37 of 39 items passed, 728 s
     fail hold/func/FF: -0.000924 ns (at least 0), ing7_data[138] to g_slice[7].u_slice/ing_data[138]; 7 of 29721 endpoints miss, by 0.00341 ns in all
     PASS  power        4 of 4 items passed, 916 s
+    PASS  ir           2 of 2 items passed, 2442 s
 
 That run (``signoff run signoff/hxc_top.toml --only
 parasitics,slack,structure,crossings,equiv,rtl,power,ir``) gave setup +10.9
 ps at SS and hold +17.3 ps at SS, and missed hold at FF by 0.9 ps on seven
 line inputs of slice 7 (3.4 ps in all), in both modes. It is listed in
-``signoff/pending``. Gate simulation was not run on it, and its static drop
-(``ir``) had not finished when this record was written.
+``signoff/pending``. Its power and static drop passed; in that run the
+slices' power comes only from their Liberty views, so its power figure
+(29.8 mW) is an estimate that leaves the slices out and is not compared with
+sign-off 06's. Gate simulation was not run on it.
 
 Own checks
 ----------
