@@ -209,8 +209,10 @@ Reset           Behaviour
 ``rst_ahb_n``   The slave returns to idle and the core keeps switching. A
                 transfer in flight finishes in the core and its response is
                 discarded. ``ahb_hreadyout`` is low during the reset and for
-                two ``clk_ahb`` edges after it, so an address phase in the
-                first cycle after the reset waits and is then accepted.
+                two ``clk_ahb`` edges after it, and, after a transfer that the
+                reset cut off, until request and acknowledge are both low. An
+                address phase in the first cycle after the reset waits and is
+                then accepted.
 ==============  ===============================================================
 
 The chip must follow this order:
@@ -359,7 +361,7 @@ slave takes word transfers to word-aligned addresses only, and answers any
 other transfer, and any unmapped address, with a two-cycle ERROR at once. A
 transfer to a core register or memory is handed to ``clk_core`` by a
 four-phase handshake, one at a time, with ``ahb_hreadyout`` low until it
-returns. After core-ready rises, software sets up the rings (RING_CFG), the
+has closed. After core-ready rises, software sets up the rings (RING_CFG), the
 credits (CREDIT_INIT) and the standby connection memories, then requests a
 swap (SWAP) and enables TDM (CTRL). The interface document gives the
 registers, these steps and the outcome of requests that meet (Programming,

@@ -336,7 +336,9 @@ Credits
 
 Egress e's credit count is zero after core reset, and ``egr_credit`` pulses
 are ignored until software writes CREDIT_INIT[e]. That write sets the count
-and its ceiling to the written value. Each cell granted to egress e spends one
+and its ceiling to the written value. The written value pays for the requests
+formed from the edge on which the write lands, and a grant whose request was
+already in the request register then spends nothing. Each cell granted to egress e spends one
 credit, and each pulse returns one, up to the ceiling. TDM words spend no
 credit. ``egr_credit`` high in consecutive cycles returns one credit for each
 cycle. A pulse and a grant in the same cycle both apply. A count of 32 covers
@@ -386,7 +388,9 @@ Outside AHB reset, ``ahb_hrdata`` changes only in a cycle with
 A transfer to a core register or memory is handed to ``clk_core`` by a
 four-phase request and acknowledge with two-flop synchronizers, one transfer at
 a time. ``ahb_hreadyout`` is low from the first data phase cycle until the
-acknowledge returns. The address, data and direction are held in registers that
+acknowledge has returned and request and acknowledge are both low again, so a
+transfer that the slave has taken raises its request on the next ``clk_ahb``
+edge, even when an AHB reset comes in between. The address, data and direction are held in registers that
 no reset clears, and the request and the acknowledge synchronizer are cleared
 only by the core side's readiness, never by ``rst_ahb_n``.
 
@@ -481,7 +485,8 @@ ECC_INJECT arms a one-shot error on the next word written into the bank, TDM
 or cell. Bit 0 arms it and clears when the word is written. Bit 1 selects a
 double error (bits p and p + 1 mod 72 of the codeword) over a single one (bit
 p). Bits 3:2 give the lane and bits 10:4 the codeword bit p (0 to 71, data bits
-0 to 63 first, then check bits). A bit position of 72 or more flips nothing.
+0 to 63 first, then check bits). A position p of 72 or more flips nothing,
+single or double.
 
 Ring programming
 ~~~~~~~~~~~~~~~~
@@ -560,9 +565,11 @@ AHB reset alone          The slave returns to idle and the core keeps switching.
                          transfer in flight finishes in the core with its response
                          discarded. ``ahb_hreadyout`` is low while ``rst_ahb_n`` is
                          low and until the slave's synchronized reset ends, two
-                         ``clk_ahb`` edges after ``rst_ahb_n`` rises, so an address
-                         phase that a master starts in the first cycle after the
-                         reset waits and is then accepted.
+                         ``clk_ahb`` edges after ``rst_ahb_n`` rises, and, after a
+                         transfer that the reset cut off, until request and
+                         acknowledge are both low. An address phase that a master
+                         starts in the first cycle after the reset waits and is
+                         then accepted.
 First cycle after a      A transfer is accepted and handled normally. For the AHB port,
 reset                    core reset ends when core-ready rises.
 =======================  ==================================================================

@@ -108,6 +108,8 @@ passes the slice edge, a station and three spine stages before the two-cycle
 matching. The matching is a wrapped wavefront over the eight diagonals of the
 request matrix. Because it takes two cycles, a request reserves its ring count
 and its egress credit until the grant, and an ungranted request returns them.
+A CREDIT_INIT write reaches the request logic on the edge on which it lands, and
+the grant of a request made before it is not charged to the written value.
 The start diagonal moves one step per slot and one more at every frame, so no
 calendar can lock a flow out.
 
@@ -116,7 +118,11 @@ Programming
 
 The AHB-Lite slave runs on ``clk_ahb`` (500 MHz). It decodes the whole address
 map, answers unmapped addresses with ERROR at once, and hands each core
-transfer to ``clk_core`` by a four-phase handshake. The configuration master in
+transfer to ``clk_core`` by a four-phase handshake. A core transfer ends on the
+AHB side only once request and acknowledge are both low again, so the request
+of a taken transfer rises on the next edge and an AHB reset cannot drop it.
+No asynchronous reset term reaches the load enable or next state of a register
+that the reset does not clear. The configuration master in
 the core domain sends the request through the stations to the slice or the
 spine registers and waits for the response.
 

@@ -174,7 +174,12 @@ class Bank:
         double = self.inject >> 1 & 1
         lane = self.inject >> 2 & 3
         position = self.inject >> 4 & 0x7F
-        positions = (position, position + 1) if double else (position,)
+        if position >= ecc.CODEWORD_BITS:
+            positions = ()
+        elif double:
+            positions = (position, position + 1)
+        else:
+            positions = (position,)
         self.inject &= ~1
         return ecc.flip_bits(stored, lane, positions)
 

@@ -81,6 +81,7 @@ class Scheduler:
         self.credit = [0] * PORTS
         self.ceiling = [0] * PORTS
         self.credit_armed = [False] * PORTS
+        self.credit_loaded = set()
         self.requests = set()
         self.arbitration = Arbitration()
 
@@ -89,6 +90,8 @@ class Scheduler:
         return int((bank, egress) in self.requests)
 
     def credit_reserved(self, egress):
+        if egress in self.credit_loaded:
+            return 0
         count = sum(1 for _, requester in self.requests if requester == egress)
         if self.credit_reservation == "egress":
             return min(count, 1)
@@ -122,7 +125,8 @@ class Scheduler:
         # Spend the granted reservations, return the others
         for bank, egress in grants:
             self.occupancy[bank][egress] -= 1
-            self.credit[egress] -= 1
+            if egress not in self.credit_loaded:
+                self.credit[egress] -= 1
 
         # Count notices and credit pulses
         for bank, egress in notices:
@@ -132,6 +136,7 @@ class Scheduler:
                 self.credit[egress] = min(self.credit[egress] + 1, self.ceiling[egress])
 
         self._check_counters()
+        self.credit_loaded.clear()
         self.requests = next_requests
         self.arbitration = next_arbitration
         return granted_arbitration, grants
@@ -144,9 +149,11 @@ class Scheduler:
                 if self.occupancy[bank][egress] < 0:
                     raise AssertionError(f"occupancy of ring ({bank}, {egress}) went below zero")
 
-    # Register writes
+    # Register writes. A CREDIT_INIT write absorbs the grant of the request
+    # register, which was reserved against the old count.
     def init_credit(self, egress, value):
         value &= CREDIT_LIMIT
+        self.credit_loaded.add(egress)
         self.credit[egress] = value
         self.ceiling[egress] = value
         self.credit_armed[egress] = True

@@ -36,7 +36,9 @@ module hxc_ahb_slave #(
     ERROR_FIRST,
     ERROR_SECOND,
     START,
-    BUSY
+    BUSY,
+    CLOSE,
+    DRAIN
   } state_t;
 
   state_t     state;
@@ -51,6 +53,7 @@ module hxc_ahb_slave #(
   logic [6:0] spine_word;
   logic [9:0] slice_word;
   logic       finish;
+  logic       handshake_open;
   logic       ready;
 
   // Decode the address map
@@ -102,14 +105,24 @@ module hxc_ahb_slave #(
       START: begin
         if (!ready_sync) begin
           state_next = ERROR_FIRST;
-        end else if (!request && !acknowledge_sync) begin
+        end else if (!handshake_open) begin
           state_next = BUSY;
         end
       end
       BUSY: begin
-        if (acknowledge_sync && response_error) begin
+        if (acknowledge_sync) begin
+          state_next = CLOSE;
+        end
+      end
+      CLOSE: begin
+        if (!handshake_open && response_error) begin
           state_next = ERROR_FIRST;
-        end else if (acknowledge_sync) begin
+        end else if (!handshake_open) begin
+          state_next = IDLE;
+        end
+      end
+      DRAIN: begin
+        if (!handshake_open) begin
           state_next = IDLE;
         end
       end
@@ -119,26 +132,37 @@ module hxc_ahb_slave #(
     endcase
   end
 
-  // Raise the request only after the last handshake has closed, which also
-  // drains a transfer left in flight by an AHB reset.
-  assign start = ahb_rst_n
-              && (state == START)
-              && ready_sync
-              && !request
-              && !acknowledge_sync;
+  // A transfer ends only once its handshake has closed, so START never
+  // waits and a transfer that the slave has taken always raises the request
+  // on the next edge. The reset stays out of start, because the request and
+  // the held transfer that start loads are never cleared by it.
+  assign handshake_open = request || acknowledge_sync;
 
-  assign finish = (state == BUSY) && acknowledge_sync;
+  assign start = (state == START)
+              && ready_sync
+              && !handshake_open;
+
+  assign finish = (state == CLOSE) && !handshake_open && !response_error;
   assign busy = (state == BUSY);
 
+  // After a reset, drain a transfer that the reset cut off and discard its
+  // response
   always_ff @(posedge clk_ahb) begin
     if (!ahb_rst_n) begin
-      state <= IDLE;
-      ready <= 1'b1;
+      state <= handshake_open ? DRAIN : IDLE;
+      ready <= !handshake_open;
       ahb_hresp <= 1'b0;
     end else begin
       state <= state_next;
       ready <= (state_next == IDLE) || (state_next == ERROR_SECOND);
       ahb_hresp <= (state_next == ERROR_FIRST) || (state_next == ERROR_SECOND);
+    end
+  end
+
+  // Check that a taken transfer starts at once
+  always_ff @(posedge clk_ahb) begin
+    if (ahb_rst_n && state == START) begin
+      assert (!handshake_open) else $error("core transfer taken while the handshake is open");
     end
   end
 

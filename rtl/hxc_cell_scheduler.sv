@@ -57,7 +57,9 @@ module hxc_cell_scheduler #(
 
   logic [63:0]     ring_ready;
   logic [7:0]      credit_ready;
+  logic [7:0]      credit_loaded;
   logic [7:0]      egress_granted;
+  logic [7:0]      egress_charged;
   logic [7:0]      egress_requested;
   logic [63:0]     request_next;
   logic [63:0]     request_rotated_next;
@@ -78,7 +80,13 @@ module hxc_cell_scheduler #(
     end
   end
 
-  // Subtract the uncounted grant and the open reservation
+  // A grant that the request register held when CREDIT_INIT landed was
+  // reserved against the old count, so the written value never pays for it
+  assign egress_charged = egress_granted & ~credit_loaded;
+
+  // Subtract the uncounted grant and the open reservation. A CREDIT_INIT
+  // write reaches the requests on the edge on which it lands, and nothing
+  // reserved before it is charged to the written value.
   always_comb begin
     for (int n = 0; n < 64; n++) begin
       case ({cell_grant[n], request[n]})
@@ -88,11 +96,15 @@ module hxc_cell_scheduler #(
       endcase
     end
     for (int egress = 0; egress < 8; egress++) begin
-      case ({egress_granted[egress], egress_requested[egress]})
-        2'b00:   credit_ready[egress] = credit[egress] != 6'd0;
-        2'b11:   credit_ready[egress] = credit[egress] > 6'd2;
-        default: credit_ready[egress] = credit[egress] > 6'd1;
-      endcase
+      if (credit_init_valid && credit_init_egress == 3'(egress)) begin
+        credit_ready[egress] = credit_init_value != 6'd0;
+      end else begin
+        case ({egress_charged[egress], egress_requested[egress]})
+          2'b00:   credit_ready[egress] = credit[egress] != 6'd0;
+          2'b11:   credit_ready[egress] = credit[egress] > 6'd2;
+          default: credit_ready[egress] = credit[egress] > 6'd1;
+        endcase
+      end
     end
   end
 
@@ -255,7 +267,16 @@ module hxc_cell_scheduler #(
 
     assign load     = credit_init_valid && credit_init_egress == 3'(egress);
     assign returned = credit_pulse[egress] && enabled;
-    assign spent    = egress_granted[egress];
+    assign spent    = egress_charged[egress];
+
+    // Mark the grant that a load absorbs
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_loaded[egress] <= 1'b0;
+      end else begin
+        credit_loaded[egress] <= load;
+      end
+    end
 
     // Ignore returned credits until the first set-up
     always_ff @(posedge clk) begin
@@ -295,6 +316,7 @@ module hxc_cell_scheduler #(
   end
 
   for (genvar egress = NUM_SLICES; egress < 8; egress++) begin : g_absent_credit
+    assign credit_loaded[egress]  = 1'b0;
     assign credit[egress]         = '0;
     assign credit_ceiling[egress] = '0;
   end

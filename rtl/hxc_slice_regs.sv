@@ -152,7 +152,16 @@ module hxc_slice_regs (
   // sub-banks passes only an AND and an XOR.
   assign inject_write = execute_write & select_inject;
   assign inject_armed = |inject_lane_armed;
-  assign inject_next_bit = (held_data[10:4] == 7'd71) ? 7'd0 : held_data[10:4] + 7'd1;
+  // A position beyond the codeword has no second bit either
+  always_comb begin
+    if (held_data[10:4] == 7'd71) begin
+      inject_next_bit = 7'd0;
+    end else if (held_data[10:4] > 7'd71) begin
+      inject_next_bit = 7'd127;
+    end else begin
+      inject_next_bit = held_data[10:4] + 7'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

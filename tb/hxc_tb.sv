@@ -1782,13 +1782,15 @@ module hxc_tb;
     wait_frame0();
   endtask
 
-  // Core reset around two back-to-back CREDIT_INIT writes. The second waits
-  // in its first data phase cycles until the first one's handshake has
-  // closed; moving the reset 1 ns at a time lets core-ready fall in each of
-  // those cycles.
+  // Core reset around two back-to-back CREDIT_INIT writes. The second starts
+  // its data phase once the first one's handshake has closed; moving the
+  // reset 1 ns at a time puts it before, across and after that data phase.
+  // A second write with ERROR was never done. One with OKAY was done, before
+  // the reset, which then cleared it, or after core-ready rose.
   task automatic reset_behind_transfer(input int offset_ns, inout int refused);
     int first;
     int second;
+    logic [31:0] value;
     ahb_idle_wait();
     ahb_start(addr_credit_init(5), 1'b1, 32'd17, EXPECT_ANY, 3'b010, first);
     ahb_start(addr_credit_init(6), 1'b1, 32'd19, EXPECT_ANY, 3'b010, second);
@@ -1806,11 +1808,13 @@ module hxc_tb;
     wait_clear();
     wait_core_ready();
 
-    // Check that neither cut write was done after the reset
+    // Check that no refused write was done after the reset
     ahb_check(addr_credit_init(5), 32'h0, 32'h3F, $sformatf("CREDIT_INIT[5] after a reset %0d ns into the first write",
                                                               offset_ns));
-    ahb_check(addr_credit_init(6), 32'h0, 32'h3F, $sformatf("CREDIT_INIT[6] after a reset %0d ns into the first write",
-                                                              offset_ns));
+    ahb_read(addr_credit_init(6), value);
+    if (ahb_resp_of(second) == RESP_ERROR ? value[5:0] != 6'd0 : !(value[5:0] inside {6'd0, 6'd19}))
+      fail($sformatf("CREDIT_INIT[6] after a reset %0d ns into the first write reads 0x%08h after %s", offset_ns,
+                     value, ahb_resp_of(second) == RESP_ERROR ? "ERROR" : "OKAY"));
   endtask
 
   task automatic test_core_reset();

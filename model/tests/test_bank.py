@@ -135,6 +135,18 @@ def test_error_injection_is_one_shot(double):
     assert ecc.decode_word(bank.memory[1][5]).data == 0x55
 
 
+@pytest.mark.parametrize("double", [False, True])
+@pytest.mark.parametrize("position", [72, 100, 126, 127])
+def test_error_injection_beyond_the_codeword_flips_nothing(position, double):
+    bank = Bank()
+    bank.inject = 1 | int(double) << 1 | 3 << 2 | position << 4
+    bank.write_tdm(0, 7, 0x1234)
+    assert bank.inject & 1 == 0
+    result = ecc.decode_word(bank.memory[0][7])
+    assert not result.corrected and not result.uncorrectable
+    assert result.data == 0x1234
+
+
 def test_access_rule_is_checked():
     bank = Bank()
     bank.write_tdm(0, 1, 0)

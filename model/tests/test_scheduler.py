@@ -165,6 +165,26 @@ def test_credit_rules():
     assert grants == [(1, 3)] and scheduler.credit[3] == 2
 
 
+@pytest.mark.parametrize("value", [0, 1, 2, 8])
+def test_credit_init_during_grants(value):
+    scheduler = Scheduler()
+    free = Arbitration()
+    scheduler.init_credit(3, 63)
+    for _ in range(4):
+        scheduler.edge(0, free, [(1, 3)], [])
+    print("every slot is granted while credits last")
+    assert scheduler.requests == {(1, 3)}
+    scheduler.init_credit(3, value)
+    granted = 0
+    for _ in range(40):
+        _, grants = scheduler.edge(0, free, [(1, 3)], [])
+        granted += len(grants)
+        assert 0 <= scheduler.credit[3] <= value
+    print("the write absorbs the grant that was reserved before it")
+    assert granted == value + 1
+    assert scheduler.credit[3] == 0
+
+
 def test_counter_delays():
     fabric = ready_fabric()
     set_ring(fabric, 5, 1, 0, 8)
