@@ -129,6 +129,8 @@ Records
   shallower trees that were built and not kept.
 * ``top_clock_01.rst``: the top's clock distribution designed from the
   floorplan, eleven builds of its balance, station skew and flat timing.
+* ``route_check_01.rst``: the route check's hold slack, and its failure on
+  bad inputs.
 * ``mutants_03.rst``: both levels' mutant draws after the RTL copies, and
   their survivors.
 * ``signoff_07.rst``: ``make signoff`` from a clean checkout of 001217a,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Router markers and final slack of a routed level"""
+"""Router markers and final setup and hold slack of a routed level"""
 
 import argparse
 import fnmatch
@@ -29,13 +29,15 @@ def main():
     rows = pending_rows(args.pending)
     failed = 0
 
-    # Report an item, open when signoff/pending lists its check
+    # Report an item, open when signoff/pending lists its check, or for
+    # slack the level's slack group
     def item(check, ok, detail):
         nonlocal failed
         key = f"check-route/{args.level}/{check}"
+        keys = [key] + ([f"{args.level}:slack"] if check in ("slack", "hold") else [])
         if ok:
             print(f"pass  {key}: {detail}")
-        elif any(fnmatch.fnmatch(key, row) for row in rows):
+        elif any(fnmatch.fnmatch(name, row) for name in keys for row in rows):
             print(f"OPEN  {key}: {detail} (listed in signoff/pending)")
         else:
             failed += 1
@@ -64,6 +66,14 @@ def main():
         print(f"FAIL  check-route/{args.level}/slack: no WNS line in {finish.name}")
         return 1
     item("slack", float(found[1]) >= 0.0, f"WNS {found[1]} ps, worst setup slack {worst[1]} ps at the slow corner")
+
+    # Read the worst hold path of the same report, over every corner
+    section = re.search(r"^finish report_checks -path_delay min\n-+\n(.*?)(?=^=====|\Z)", text, re.M | re.S)
+    hold = section and re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", section[1], re.M)
+    if not hold:
+        print(f"FAIL  check-route/{args.level}/hold: no hold path in {finish.name}")
+        return 1
+    item("hold", float(hold[1]) >= 0.0, f"worst hold slack {hold[1]} ps over the final corners")
 
     print(f"check_route: {failed} failed")
     return 1 if failed else 0
