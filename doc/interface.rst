@@ -20,6 +20,9 @@ Name           Value    Meaning
 =============  =======  ==========================================================
 NUM_SLICES     8        Slices in ``hxc_top`` (accepted 4 to 8). Ports of slices
                         at or above it are kept, inputs unread, outputs tied low.
+                        In a build of fewer than eight slices, CREDIT_INIT,
+                        CREDIT and OCCUPANCY of absent egresses and banks read 0
+                        and ignore writes.
 =============  =======  ==========================================================
 
 Top level ports (``hxc_top``)
@@ -32,7 +35,8 @@ port buffer, so their timing is the slice's (see the slice's line ports).
 Port                   Dir   Width    Meaning
 =====================  ====  =======  ================================================
 clk_core               in    1        Core clock, 0.740 ns
-clk_ahb                in    1        AHB clock, 2.0 ns, asynchronous to ``clk_core``
+clk_ahb                in    1        AHB clock, 2.0 ns or slower, asynchronous to
+                                      ``clk_core``
 rst_core_n             in    1        Core reset, low active, asynchronous assert
 rst_ahb_n              in    1        AHB reset, low active, asynchronous assert
 ing<k>_data            in    256      Ingress word of slice k, tag in bits 255:224
@@ -76,10 +80,12 @@ ing_valid      in    1      Word valid
 ing_ready      out   1      Slice accepts a word in this cycle
 ing_sof        out   1      High in the cycle from T0 - 1 to T0
 ing_frame      out   1      Parity of the ingress frame that starts after ing_sof
-egr_data       out   256    Egress word, ECC corrected
+egr_data       out   256    Egress word, ECC corrected; free while
+                            ``egr_valid`` is low
 egr_valid      out   1      Word valid
 egr_sof        out   1      High in the cycle from T0 + 10 to T0 + 11
-egr_err        out   1      Uncorrectable error in a lane of this word
+egr_err        out   1      Uncorrectable error in a lane of this word; low
+                            while ``egr_valid`` is low
 egr_credit     in    1      Credit pulse, one cycle for one credit
 =============  ====  =====  =====================================================
 
@@ -178,7 +184,8 @@ data bits whose column has bit j set. The syndrome is the stored check bits
 XOR those computed from the stored data. A zero syndrome is a clean lane. A
 syndrome equal to a data bit's column, or of weight one (a check bit), is a
 single error, and the egress inverts that bit. Any other syndrome is an
-uncorrectable error. An all-zero word is valid, so the clear after reset
+uncorrectable error. A lane with an uncorrectable error leaves as stored, with
+``egr_err`` high. An all-zero word is valid, so the clear after reset
 writes zero.
 
 Within a lane, codeword bit p is data bit p for p below 64 and check bit
@@ -342,7 +349,9 @@ already in the request register then spends nothing. Each cell granted to egress
 credit, and each pulse returns one, up to the ceiling. TDM words spend no
 credit. ``egr_credit`` high in consecutive cycles returns one credit for each
 cycle. A pulse and a grant in the same cycle both apply. A count of 32 covers
-the round trip from grant to credit.
+the round trip from grant to credit. Software writes CREDIT_INIT[e] while
+egress e has every credit back. A write during traffic is allowed, but the
+count then ignores the cells in flight.
 
 Calendar swap and TDM enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,6 +390,8 @@ transfers (``ahb_hsize``
 address not in the map, gets a two-cycle ERROR response at once (first data
 phase cycle: HREADYOUT low and HRESP high; second: both high).
 
+AHB reset lasts from the fall of ``rst_ahb_n`` until two ``clk_ahb`` edges
+after its rise, and ``ahb_hrdata`` reads 0 from its first ``clk_ahb`` edge.
 Outside AHB reset, ``ahb_hrdata`` changes only in a cycle with
 ``ahb_hreadyout`` high, and holds its value in every cycle with
 ``ahb_hreadyout`` low. An ERROR response leaves it unchanged.
@@ -443,13 +454,16 @@ Offset         Name             Acc   Meaning
 0x000          CTRL             RW    Bit 0 TDM enable, applied at a frame as a swap is
 0x004          SWAP             RW    Write bit 0 = 1 to request a swap; reads 1 while
                                       it is pending
-0x008          STATUS           RO    Bit 0 TDM active, bit 1 active calendar (0 or 1)
+0x008          STATUS           RO    Bit 0 TDM active, bit 1 active calendar (0 or 1);
+                                      changes when the slices switch calendars, on
+                                      the edge that starts cycle T0 - 8
 0x00C          CONFLICT         W1C   Bit e: egress e lost a bank to a lower egress
 0x010          CAL_ERROR        W1C   Bit e: egress e had a bad entry
 0x020 + 4e     CREDIT_INIT[e]   RW    Bits 5:0: initial count and ceiling
 0x040 + 4e     CREDIT[e]        RO    Bits 5:0: credit count
 0x100 + 4n     OCCUPANCY[n]     RO    Bits 9:0: occupancy counter of ring (b, e),
-                                      n = 8b + e
+                                      n = 8b + e; counts a grant one edge after
+                                      it, and reservations are not subtracted
 =============  ===============  ====  ==================================================
 
 Slice registers (base 0x0001_0000 + 0x1000 x b)
