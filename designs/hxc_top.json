@@ -80,7 +80,8 @@
       "+test=collide",
       "+test=page_edge",
       "+test=unmapped",
-      "+test=fairness"
+      "+test=fairness",
+      "+test=credit_rewrite,ahb_reset_cut,ecc_position"
     ]
   },
   "spec": "doc/specification.rst",

@@ -174,6 +174,7 @@ module hxc_tb;
   int errors = 0;
   longint cycle = 0;
   longint watchdog_limit = 200000;
+  longint test_start = 0;
   bit tracing = 1'b0;
   int error_limit = MAX_ERRORS;
   logic [SLICES-1:0] last_ready = '0;
@@ -276,6 +277,10 @@ module hxc_tb;
   int extra_pulses [SLICES];
   int downstream_held [SLICES];
   int downstream_size [SLICES];
+
+  // An egress whose credits a test checks itself, and its cell arrivals
+  bit credit_unchecked [SLICES];
+  longint arrival_cycle [SLICES][$];
 
   // Injected ECC errors
   bit ecc_armed [SLICES];
@@ -380,6 +385,10 @@ module hxc_tb;
   int data_cycles = 0;
   int address_cycles = 0;
   int reset_samples = 0;
+  bit reset_pulse = 1'b0;
+  int reset_tail = 0;
+  bit ready_after_reset = 1'b0;
+  bit reset_wait = 1'b0;
   bit error_first = 1'b0;
   logic [31:0] last_hrdata = '0;
   int next_id = 1;
@@ -390,6 +399,7 @@ module hxc_tb;
   longint result_accept [AHB_RESULTS];
   longint result_done [AHB_RESULTS];
   longint result_start_cycle [AHB_RESULTS];
+  longint result_start_core [AHB_RESULTS];
   longint result_ahb_accept [AHB_RESULTS];
   longint result_ahb_done [AHB_RESULTS];
   event address_started;
@@ -542,15 +552,25 @@ module hxc_tb;
     reset_samples = rst_ahb_n ? 0 : reset_samples + 1;
     if (reset_samples > 2 && ahb_hreadyout)
       fail("ahb_hreadyout high while rst_ahb_n is low");
-    if (!rst_ahb_n) begin
+    if (!rst_ahb_n || reset_pulse) begin
+      reset_pulse = 1'b0;
+      reset_wait = ready_after_reset;
+      reset_tail = 2;
       ahb_abort();
       last_hrdata = ahb_hrdata;
       return;
     end
     ready = ahb_hreadyout;
     resp = ahb_hresp;
+    if (ready)
+      reset_wait = 1'b0;
 
-    // Read data may change only in a cycle that ends a data phase
+    // Read data may change only in a cycle that ends a data phase, once the
+    // slave's synchronized reset has ended two edges after rst_ahb_n rose
+    if (reset_tail > 0) begin
+      reset_tail--;
+      last_hrdata = ahb_hrdata;
+    end
     if (!ready && ahb_hrdata !== last_hrdata)
       fail($sformatf("HRDATA changed from %08h to %08h while HREADYOUT is low", last_hrdata, ahb_hrdata));
     last_hrdata = ahb_hrdata;
@@ -611,16 +631,24 @@ module hxc_tb;
     end
   endfunction
 
-  // Drive at the falling edge, sample just before the rising edge
+  // Catch AHB reset pulses that fall between two samples
+  always @(negedge rst_ahb_n)
+    reset_pulse = 1'b1;
+
+  // Drive at the falling edge, sample just before the rising edge. With
+  // ready_after_reset, the master starts no address phase after an AHB reset
+  // until it has seen HREADY high.
   initial begin
     forever begin
       @(negedge clk_ahb);
-      if (!rst_ahb_n) begin
+      if (!rst_ahb_n || reset_pulse) begin
         ahb_abort();
-      end else if (!address_valid && ahb_queue.size() != 0 && (ahb_pipelined || !data_valid)) begin
+        reset_wait = ready_after_reset;
+      end else if (!address_valid && ahb_queue.size() != 0 && (ahb_pipelined || !data_valid) && !reset_wait) begin
         address_request = ahb_queue.pop_front();
         address_valid = 1'b1;
         result_start_cycle[address_request.id % AHB_RESULTS] = ahb_cycles;
+        result_start_core[address_request.id % AHB_RESULTS] = cycle;
         -> address_started;
       end
       ahb_hsel = address_valid;
@@ -647,6 +675,7 @@ module hxc_tb;
     request.id = next_id;
     next_id++;
     result_id[request.id % AHB_RESULTS] = -1;
+    result_start_core[request.id % AHB_RESULTS] = -1;
     ahb_queue.push_back(request);
     id = request.id;
   endtask
@@ -1064,14 +1093,16 @@ module hxc_tb;
           check_cell(e, egr_data[e], egr_err[e]);
           downstream_held[e]++;
           credit_due[e].push_back(cycle + credit_delay);
-          if (!credit_known[e])
+          if (credit_unchecked[e])
+            arrival_cycle[e].push_back(cycle);
+          else if (!credit_known[e])
             fail($sformatf("egress %0d sent a cell with no CREDIT_INIT since reset", e));
           else begin
             credit_model[e]--;
             if (credit_model[e] < 0)
               fail($sformatf("egress %0d overspent its credits (%0d)", e, credit_model[e]));
           end
-          if (downstream_held[e] > downstream_size[e])
+          if (!credit_unchecked[e] && downstream_held[e] > downstream_size[e])
             fail($sformatf("egress %0d overran the downstream buffer (%0d cells held, %0d places)", e,
                            downstream_held[e], downstream_size[e]));
         end
@@ -1279,10 +1310,15 @@ module hxc_tb;
     last_ready = ing_ready;
   endfunction
 
-  // One step per core cycle, at the falling edge
-  initial begin
+  // Return the traffic, credit and AHB settings to their start values
+  function automatic void bench_defaults();
+    credit_delay = 16;
+    ready_after_reset = 1'b0;
+    delivery_bound_on = 1'b0;
+    load_phase = 1'b0;
+    measure_from = -1;
+    measure_to = -1;
     for (int b = 0; b < SLICES; b++) begin
-      ing_data[b] = '0;
       for (int s = 0; s < SLOTS; s++)
         tdm_plan[b][s] = -1;
       for (int e = 0; e < SLICES; e++) begin
@@ -1309,7 +1345,17 @@ module hxc_tb;
       downstream_size[b] = 0;
       credit_ceiling[b] = 0;
       credit_model[b] = 0;
+      credit_unchecked[b] = 1'b0;
+      credit_due[b].delete();
+      arrival_cycle[b].delete();
     end
+  endfunction
+
+  // One step per core cycle, at the falling edge
+  initial begin
+    for (int b = 0; b < SLICES; b++)
+      ing_data[b] = '0;
+    bench_defaults();
     enter_core_reset();
     tracing = $test$plusargs("trace");
     if (!$value$plusargs("max_errors=%d", error_limit))
@@ -1327,7 +1373,7 @@ module hxc_tb;
       drive_credits();
       drive_ingress();
       check_release();
-      if (cycle > watchdog_limit) begin
+      if (cycle - test_start > watchdog_limit) begin
         $display("BENCH FAIL: watchdog at cycle %0d", cycle);
         $finish;
       end
@@ -2700,31 +2746,356 @@ module hxc_tb;
     ahb_check(ADDR_CAL_ERROR, 32'h0, 32'hFF, "CAL_ERROR with free entries that name a bank");
   endtask
 
-  // Run the test named by +test and close with the verdict
+  // Run egress e at one cell in every slot, with each credit returned in the
+  // cycle after its cell leaves
+  task automatic credit_full_rate(input int egress);
+    longint start_count;
+    credit_hold[egress] = 1'b0;
+    ahb_write(addr_credit_init(egress), 32'd63);
+    core_cycles(200);
+    start_count = delivered_to(egress);
+    core_cycles(100);
+    if (delivered_to(egress) - start_count < 100)
+      fail($sformatf("bench: egress %0d took %0d cells in 100 cycles, not one in every slot", egress,
+                     delivered_to(egress) - start_count));
+  endtask
+
+  // Write CREDIT_INIT, read CREDIT straight behind it, and return the value
+  // read and the cycle of the write's OKAY
+  task automatic credit_rewrite(input int egress, input int value, output logic [31:0] count,
+                                output longint okay_cycle);
+    int write_id;
+    int read_id;
+    ahb_start(addr_credit_init(egress), 1'b1, 32'(value), EXPECT_OKAY, 3'b010, write_id);
+    ahb_start(addr_credit(egress), 1'b0, 32'h0, EXPECT_OKAY, 3'b010, read_id);
+    ahb_wait(read_id);
+    okay_cycle = result_done[write_id % AHB_RESULTS];
+    count = result_rdata[read_id % AHB_RESULTS];
+    if (count[5:0] > 6'(value))
+      fail($sformatf("CREDIT[%0d] reads %0d right after CREDIT_INIT[%0d] = %0d", egress, count[5:0], egress,
+                     value));
+  endtask
+
+  // Stop the credit pulses of a busy egress and write a small CREDIT_INIT.
+  // The pulses stop a few cycles before the write, so that none is still on
+  // its way to the counter when the write lands.
+  task automatic credit_rewrite_held(input int egress, input int value);
+    logic [31:0] count;
+    longint okay_cycle;
+    int lead;
+    int late;
+    credit_full_rate(egress);
+    lead = $urandom_range(10, 40);
+    credit_hold[egress] = 1'b1;
+    core_cycles(lead);
+    arrival_cycle[egress].delete();
+    credit_rewrite(egress, value, count, okay_cycle);
+    core_cycles(300);
+    late = 0;
+    for (int i = 0; i < arrival_cycle[egress].size(); i++)
+      if (arrival_cycle[egress][i] > okay_cycle)
+        late++;
+    note($sformatf("CREDIT_INIT[%0d] = %0d, %0d cycles after the last pulse: CREDIT read %0d, %0d cells after the OKAY",
+                   egress, value, lead, count[5:0], late));
+    if (late > value + 2)
+      fail($sformatf("egress %0d sent %0d cells after CREDIT_INIT[%0d] = %0d with no credit returned, at most %0d allowed",
+                     egress, late, egress, value, value + 2));
+    ahb_check(addr_credit(egress), 32'h0, 32'h3F, $sformatf("CREDIT[%0d] once its %0d credits are spent", egress,
+                                                              value));
+    ahb_check(addr_credit_init(egress), 32'(value), 32'h3F, $sformatf("CREDIT_INIT[%0d]", egress));
+  endtask
+
+  // Rewrite CREDIT_INIT between 8 and 1 while every credit returns
+  task automatic credit_rewrite_flowing(input int egress, input int writes);
+    logic [31:0] count;
+    longint okay_cycle;
+    int highest;
+    credit_full_rate(egress);
+    highest = 0;
+    for (int n = 0; n < writes; n++) begin
+      core_cycles($urandom_range(0, 40));
+      credit_rewrite(egress, n % 2 == 0 ? 8 : 1, count, okay_cycle);
+      if (n % 2 == 1 && int'(count[5:0]) > highest)
+        highest = int'(count[5:0]);
+    end
+    note($sformatf("%0d writes of CREDIT_INIT[%0d], CREDIT read at most %0d after a write of 1", writes, egress,
+                   highest));
+    credit_full_rate(egress);
+  endtask
+
+  task automatic test_credit_rewrite();
+    int source;
+    int egress;
+    watchdog_limit = 20000;
+    power_up();
+    source = $urandom_range(0, SLICES - 1);
+    egress = $urandom_range(0, SLICES - 1);
+    note($sformatf("ring %0d/%0d of 256 rows, a cell offered in every cycle", source, egress));
+    credit_delay = 1;
+    credit_unchecked[egress] = 1'b1;
+    ahb_write(addr_ring_cfg(source, egress), ring_cfg(0, 256, 1'b1));
+    set_cells(256, 8'(1 << source), 8'(1 << egress));
+    core_cycles(100);
+
+    note("CREDIT_INIT of 1 and 0 with the credit pulses held low");
+    credit_rewrite_held(egress, 1);
+    credit_rewrite_held(egress, 0);
+    credit_rewrite_held(egress, 1);
+    credit_rewrite_held(egress, 0);
+
+    note("CREDIT_INIT alternating between 8 and 1 while credits return");
+    credit_rewrite_flowing(egress, 24);
+
+    set_cells(0);
+    drain_cells();
+    ahb_check(addr_credit(egress), 32'd63, 32'h3F, $sformatf("CREDIT[%0d] when idle", egress));
+    check_accounting();
+    check_rings_empty();
+  endtask
+
+  // Pulse rst_ahb_n low for a time in ns
+  task automatic ahb_reset_pulse(input real length);
+    rst_ahb_n = 1'b0;
+    #(length);
+    rst_ahb_n = 1'b1;
+  endtask
+
+  // Cut a connection-memory write that waits for a swap, then cut the
+  // CREDIT_INIT write that follows it
+  task automatic reset_during_swap_wait(input int slice, input int entry, input int delay, input real length,
+                                        input int egress, input logic [31:0] value, input int cut);
+    logic [31:0] entry_value;
+    logic [31:0] data;
+    int swap_frame;
+    longint switch_cycle;
+    longint ready_cycle;
+    int memory_id;
+    int credit_id;
+    entry_value = cal_entry((slice + entry) % SLICES, entry);
+    wait_position(8);
+    ahb_write(ADDR_SWAP, 32'h1);
+    swap_frame = frame_events[0].frame;
+    switch_cycle = t0_of(swap_frame) - 8;
+    ahb_start(addr_cm(slice, entry), 1'b1, entry_value, EXPECT_ANY, 3'b010, memory_id);
+    while (!(data_valid && data_request.id == memory_id))
+      @(negedge clk_core);
+    core_cycles(delay);
+    #(0.1 * $urandom_range(0, 6));
+    note($sformatf("AHB reset of %.2f ns %0d cycles into CM[%0d] of slice %0d, %0d cycles before the switch",
+                   length, delay, entry, slice, switch_cycle - cycle));
+    ahb_reset_pulse(length);
+
+    // Queue the next write, which starts once HREADY is high
+    ahb_start(addr_credit_init(egress), 1'b1, value, EXPECT_ANY, 3'b010, credit_id);
+    ready_cycle = -1;
+    while (ready_cycle < 0 && cycle < switch_cycle + 2000) begin
+      @(negedge clk_core);
+      if (ahb_hreadyout)
+        ready_cycle = cycle;
+    end
+    if (ready_cycle < 0)
+      fail("ahb_hreadyout still low 2000 cycles after the swap");
+    else if (ready_cycle <= switch_cycle)
+      fail($sformatf("ahb_hreadyout high %0d cycles before the switch, with the cut write still waiting for it",
+                     switch_cycle - ready_cycle + 1));
+    else
+      note($sformatf("ahb_hreadyout high %0d cycles after the switch", ready_cycle - switch_cycle));
+    ahb_wait(memory_id);
+
+    // Cut the CREDIT_INIT write a number of cycles after its address phase starts
+    while (result_start_core[credit_id % AHB_RESULTS] < 0)
+      @(negedge clk_core);
+    while (cycle < result_start_core[credit_id % AHB_RESULTS] + cut)
+      @(negedge clk_core);
+    if (data_valid && data_request.id == credit_id)
+      note($sformatf("AHB reset %0d cycles into CREDIT_INIT[%0d] = %0d, in its data phase", cut, egress, value));
+    else
+      note($sformatf("AHB reset %0d cycles after CREDIT_INIT[%0d] = %0d started, out of its data phase", cut, egress,
+                     value));
+    ahb_reset_pulse(0.5 + 0.25 * $urandom_range(0, 10));
+    ahb_wait(credit_id);
+    core_cycles(400);
+    ahb_check(addr_credit_init(egress), value, 32'h3F, $sformatf("CREDIT_INIT[%0d] after an AHB reset cut its write",
+                                                                 egress));
+    ahb_read(addr_cm(slice, entry), data);
+    if (data !== entry_value)
+      fail($sformatf("CM[%0d] of slice %0d reads 0x%08h after an AHB reset cut its write, expected 0x%08h", entry,
+                     slice, data, entry_value));
+    cm[slice][1 - active_mem][entry] = data;
+  endtask
+
+  // Cut a CREDIT_INIT write in the middle of its first data phase cycle,
+  // with the handshake idle
+  task automatic reset_in_first_data_cycle(input int egress, input logic [31:0] value, input real length);
+    int id;
+    ahb_idle_wait();
+    core_cycles(60);
+    ahb_start(addr_credit_init(egress), 1'b1, value, EXPECT_ANY, 3'b010, id);
+    do
+      @(address_started);
+    while (address_request.id != id);
+
+    // The address phase is taken on the rising edge 1 ns after the master
+    // drives it. The reset falls 1.1 ns after that edge, just after the
+    // master has driven HWDATA at the falling edge.
+    #2.1;
+    if (!(data_valid && data_request.id == id))
+      fail("bench: CREDIT_INIT write not in its data phase when the AHB reset falls");
+    ahb_reset_pulse(length);
+    ahb_wait(id);
+    ahb_check(addr_credit_init(egress), value, 32'h3F, $sformatf(
+              "CREDIT_INIT[%0d] after an AHB reset of %.2f ns in the first data phase cycle of its write", egress,
+              length));
+  endtask
+
+  task automatic test_ahb_reset_cut();
+    int egress;
+    watchdog_limit = 16000;
+    power_up();
+    ready_after_reset = 1'b1;
+    egress = 6;
+    setup_rings(32);
+    setup_credits(32);
+    set_cells(64, '1, ~8'(1 << egress));
+
+    note("AHB resets while a connection-memory write waits for a swap");
+    reset_during_swap_wait(3, 17, 10 + $urandom_range(0, 3), 0.5, egress, 32'd11, 20);
+    reset_during_swap_wait(5, 200, 25 + $urandom_range(0, 3), 1.75, egress, 32'd45, 12);
+    reset_during_swap_wait(0, 255, 40 - $urandom_range(0, 3), 3.0, egress, 32'd7, 6);
+
+    note("AHB resets in the first data phase cycle of a write, the handshake idle");
+    for (int n = 0; n < 7; n++)
+      reset_in_first_data_cycle(egress, 32'(1 + (9 * n + 20) % 63), 0.5 + 0.5 * n);
+
+    set_cells(0);
+    drain_cells();
+    check_accounting();
+  endtask
+
+  // Arm ECC_INJECT with a bit position past the codeword and send one cell
+  task automatic inject_outside(input int source, input int egress, input int lane, input int position,
+                                input bit double_error);
+    logic [31:0] setting;
+    logic [31:0] corrected;
+    logic [31:0] uncorrect;
+    logic [31:0] value;
+    longint start_count;
+    longint start;
+    string what;
+    what = $sformatf("%s error at bit %0d of lane %0d", double_error ? "double" : "single", position, lane);
+    setting = 32'(position << 4) | 32'(lane << 2) | 32'(double_error << 1) | 32'h1;
+    ahb_read(addr_slice(egress, ECC_CORRECTED), corrected);
+    ahb_read(addr_slice(egress, ECC_UNCORRECT), uncorrect);
+    ahb_write(addr_slice(source, ECC_INJECT), setting);
+    ahb_check(addr_slice(source, ECC_INJECT), setting, 32'h7FF, "ECC_INJECT armed");
+    start_count = delivered[source][egress];
+    forced[source].push_back('{cycle + 4, cell_word(source, egress, sent_seq[source][egress], epoch)});
+    start = cycle;
+    while (delivered[source][egress] == start_count) begin
+      @(negedge clk_core);
+      if (cycle - start > DELIVERY_BOUND) begin
+        fail($sformatf("cell %0d->%0d with a %s not delivered", source, egress, what));
+        return;
+      end
+    end
+    ahb_check(addr_slice(source, ECC_INJECT), 32'h0, 32'h1, $sformatf("ECC_INJECT after a %s", what));
+
+    // Compare the counters with their values before the cell, and follow
+    // them after a miss so that one miss is reported once
+    ahb_read(addr_slice(egress, ECC_CORRECTED), value);
+    if (value[15:0] != corrected[15:0]) begin
+      fail($sformatf("ECC_CORRECTED[%0d] went from %0d to %0d on a cell from slice %0d with a %s", egress,
+                     corrected[15:0], value[15:0], source, what));
+      exp_corrected[egress] = longint'(value[15:0]);
+    end
+    ahb_read(addr_slice(egress, ECC_UNCORRECT), value);
+    if (value[15:0] != uncorrect[15:0]) begin
+      fail($sformatf("ECC_UNCORRECT[%0d] went from %0d to %0d on a cell from slice %0d with a %s", egress,
+                     uncorrect[15:0], value[15:0], source, what));
+      exp_uncorrect[egress] = longint'(value[15:0]);
+    end
+  endtask
+
+  task automatic test_ecc_position();
+    int cases [13][3];
+    watchdog_limit = 12000;
+    power_up();
+    setup_rings(8);
+    setup_credits(32);
+
+    note("ECC_INJECT = 0x000007FF: double error at bit 127 of lane 3");
+    inject_outside(2, 5, 3, 127, 1'b1);
+
+    // Lane, bit position and double for each further cell
+    cases = '{'{0, 72, 0}, '{1, 72, 1}, '{2, 73, 0}, '{3, 79, 1}, '{0, 80, 1}, '{1, 95, 0}, '{2, 100, 1},
+              '{3, 111, 0}, '{0, 120, 1}, '{1, 126, 1}, '{2, 126, 0}, '{1, 127, 0}, '{0, 127, 1}};
+    note("single and double errors at bit positions 72 to 127");
+    foreach (cases[n])
+      inject_outside(n % SLICES, (3 * n + 1) % SLICES, cases[n][0], cases[n][1], cases[n][2] != 0);
+
+    note("double errors at bit 71 of each lane, which take bits 71 and 0");
+    for (int lane = 0; lane < 4; lane++)
+      inject((lane + 4) % SLICES, (2 * lane + 3) % SLICES, lane, 71, 1'b1, 1'b1, 0);
+    check_ecc_counters();
+
+    note("traffic after the errors");
+    set_cells(64);
+    core_cycles(600);
+    set_cells(0);
+    drain_cells();
+    check_accounting();
+  endtask
+
+  // Split a comma-separated list of test names
+  function automatic void split_names(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start)
+          names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // Run the tests named by +test, each from its own power-up, and close
+  // with the verdict
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string requested;
+    string names[$];
+    if (!$value$plusargs("test=%s", requested))
+      requested = "workload";
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.740;
-    $display("test %s, clk_core period %.3f ns", test_name, core_period);
-    case (test_name)
-      "workload": test_workload();
-      "core_reset": test_core_reset();
-      "ahb_reset": test_ahb_reset();
-      "swap": test_swap();
-      "rings": test_rings();
-      "credits": test_credits();
-      "ecc": test_ecc();
-      "collide": test_collide();
-      "page_edge": test_page_edge();
-      "unmapped": test_unmapped();
-      "fairness": test_fairness();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    ahb_idle_wait();
-    core_cycles(4);
-    if (ecc_pending)
-      fail("an injected error never left an egress");
+    split_names(requested, names);
+    foreach (names[i]) begin
+      test_name = names[i];
+      if (i > 0)
+        bench_defaults();
+      test_start = cycle;
+      $display("test %s, clk_core period %.3f ns", test_name, core_period);
+      case (test_name)
+        "workload": test_workload();
+        "core_reset": test_core_reset();
+        "ahb_reset": test_ahb_reset();
+        "swap": test_swap();
+        "rings": test_rings();
+        "credits": test_credits();
+        "ecc": test_ecc();
+        "collide": test_collide();
+        "page_edge": test_page_edge();
+        "unmapped": test_unmapped();
+        "fairness": test_fairness();
+        "credit_rewrite": test_credit_rewrite();
+        "ahb_reset_cut": test_ahb_reset_cut();
+        "ecc_position": test_ecc_position();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      ahb_idle_wait();
+      core_cycles(4);
+      if (ecc_pending)
+        fail("an injected error never left an egress");
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
