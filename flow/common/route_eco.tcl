@@ -24,6 +24,9 @@ foreach corner [sta::corners] {
 # register than sign-off picks, up to 11 ps apart at the line inputs.
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(ROUTE_CONSTRAINTS_TCL)]} {
+  source $::env(ROUTE_CONSTRAINTS_TCL)
+}
 puts "route_eco: before, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Free the nets kept without repeaters for hold repair alone, so that it may
@@ -63,6 +66,9 @@ if {[info exists ::env(ROUTE_CLOCK_TCL)]} {
   source $::env(ROUTE_CLOCK_TCL)
   source $::env(LAYOUT_SDC)
   set_propagated_clock [all_clocks]
+  if {[info exists ::env(ROUTE_CONSTRAINTS_TCL)]} {
+    source $::env(ROUTE_CONSTRAINTS_TCL)
+  }
 }
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 foreach net $kept {
@@ -71,6 +77,10 @@ foreach net $kept {
 repair_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 if {[info exists ::env(ROUTE_PORTS_TCL)]} {
   source $::env(ROUTE_PORTS_TCL)
+}
+if {[info exists ::env(ROUTE_CONSTRAINTS_TCL)]} {
+  source $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
 }
 detailed_placement
 check_placement -verbose

@@ -28,7 +28,7 @@ FLOORPLAN_SCRIPTS = $(HERE)/floorplan.py $(HERE)/place_slices.tcl $(HERE)/pins.t
 PLACE_SCRIPTS = $(HERE)/port_buffers.tcl $(HERE)/repeaters.tcl $(HERE)/stations.tcl $(HERE)/rows.tcl $(HERE)/stitch.tcl $(HERE)/repair_place.tcl $(COMMON)/scan_stitch.tcl
 CTS_SCRIPTS   = $(COMMON)/output_buffers.tcl $(HERE)/clock_trunk.tcl $(HERE)/clock_balance.tcl $(HERE)/clock_common.tcl \
   $(HERE)/rows.tcl $(COMMON)/cts_repair.tcl $(SLICE_LIB_FAST) $(SLICE_CLOCK_SLOW)
-ROUTE_SCRIPTS = $(COMMON)/route_eco.tcl $(HERE)/line_inputs.tcl $(HERE)/clock_rebalance.tcl $(HERE)/clock_common.tcl \
+ROUTE_SCRIPTS = $(COMMON)/route_eco.tcl $(HERE)/line_inputs.tcl $(HERE)/line_hold.tcl $(HERE)/clock_rebalance.tcl $(HERE)/clock_common.tcl \
   $(SLICE_CLOCK_SLOW) $(SLICE_CLOCK_FAST) $(SLICE_LIB_SLOW)
 FINAL_SCRIPTS = $(HERE)/final_report_rc.tcl $(COMMON)/final_constraints.tcl $(SLICE_GDS)
 

@@ -121,8 +121,12 @@ export ROUTE_HOLD_MARGIN     = 6
 # alone, and this two-corner repair picks one for both, up to 3 ps off at the
 # line inputs: repair setup to a margin that covers it
 export ROUTE_SETUP_MARGIN    = 5
-# Line inputs trade hold cells and port buffer sizes between the corners
+# Line inputs trade hold cells and port buffer sizes between the corners.
+# Their hold is repaired with an allowance for sign-off's extraction of the
+# long clock leaf wires (line_hold.tcl).
 export ROUTE_PORTS_TCL       = $(TOP_FLOW_DIR)/line_inputs.tcl
+export ROUTE_CONSTRAINTS_TCL = $(TOP_FLOW_DIR)/line_hold.tcl
+export LINE_INPUT_HOLD_ALLOWANCE = 12
 export LINE_INPUT_PORTS      = ing* egr*
 export LINE_INPUT_BUFFERS    = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL \
   BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
