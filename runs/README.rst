@@ -131,6 +131,8 @@ Records
   floorplan, eleven builds of its balance, station skew and flat timing.
 * ``route_check_01.rst``: the route check's hold slack, and its failure on
   bad inputs.
+* ``bench_02.rst``: bench tests for CREDIT_INIT under traffic, AHB reset
+  cuts and ECC_INJECT past the codeword, and their weaknesses.
 * ``top_hold_01.rst``: why sign-off read the line inputs' hold 11 ps worse
   than the flow, and the allowance in the routed repair.
 * ``mutants_03.rst``: both levels' mutant draws after the RTL copies, and
