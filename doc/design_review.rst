@@ -80,7 +80,9 @@ First review
        transfer in flight finishes with its response discarded, and
        ``ahb_hreadyout`` stays low until request and acknowledge are both low.
      - Bench run ``test=ahb_reset`` (AHB reset in each AHB cycle of a write
-       and of a read under traffic, then every register read back).
+       and of a read under traffic, then every register read back), and
+       ``ahb_reset_cut`` (a reset while a write waits for a swap, and in a
+       write's first data phase cycle).
    * - 7
      - A ring reprogrammed while it held cells kept its spine count, so
        grants read unwritten words at the new base.

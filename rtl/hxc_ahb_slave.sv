@@ -54,6 +54,7 @@ module hxc_ahb_slave #(
   logic [9:0] slice_word;
   logic       finish;
   logic       handshake_open;
+  logic       draining;
   logic       ready;
 
   // Decode the address map
@@ -78,18 +79,24 @@ module hxc_ahb_slave #(
   assign local_access = word_access && local_hit;
   assign core_access = word_access && (spine_hit || slice_hit);
 
-  // Take a new address phase only while the data phase is ready
+  // Take a new address phase only while the data phase is ready. After a
+  // reset, DRAIN waits for a transfer that the reset cut off, and is idle
+  // once the handshake has closed.
+  assign draining = (state == DRAIN) && handshake_open;
+
   assign accept = ahb_hsel
                && ((ahb_htrans == NONSEQ) || (ahb_htrans == SEQ))
                && ahb_hready
-               && ((state == IDLE) || (state == ERROR_SECOND));
+               && ((state == IDLE) || (state == ERROR_SECOND) || ((state == DRAIN) && !draining));
 
   // Step the data phase
   always_comb begin
     state_next = state;
     case (state)
-      IDLE, ERROR_SECOND: begin
-        if (!accept) begin
+      IDLE, ERROR_SECOND, DRAIN: begin
+        if (draining) begin
+          state_next = DRAIN;
+        end else if (!accept) begin
           state_next = IDLE;
         end else if (core_access && ready_sync) begin
           state_next = START;
@@ -121,11 +128,6 @@ module hxc_ahb_slave #(
           state_next = IDLE;
         end
       end
-      DRAIN: begin
-        if (!handshake_open) begin
-          state_next = IDLE;
-        end
-      end
       default: begin
         state_next = IDLE;
       end
@@ -145,16 +147,17 @@ module hxc_ahb_slave #(
   assign finish = (state == CLOSE) && !handshake_open && !response_error;
   assign busy = (state == BUSY);
 
-  // After a reset, drain a transfer that the reset cut off and discard its
-  // response
+  // The reset's state is a constant, since the handshake is unknown at
+  // power-up until core reset clears it. A response that comes in DRAIN is
+  // discarded.
   always_ff @(posedge clk_ahb) begin
     if (!ahb_rst_n) begin
-      state <= handshake_open ? DRAIN : IDLE;
-      ready <= !handshake_open;
+      state <= DRAIN;
+      ready <= 1'b1;
       ahb_hresp <= 1'b0;
     end else begin
       state <= state_next;
-      ready <= (state_next == IDLE) || (state_next == ERROR_SECOND);
+      ready <= (state_next == IDLE) || (state_next == ERROR_SECOND) || (state_next == DRAIN);
       ahb_hresp <= (state_next == ERROR_FIRST) || (state_next == ERROR_SECOND);
     end
   end
@@ -167,8 +170,9 @@ module hxc_ahb_slave #(
   end
 
   // Gate HREADYOUT with the synchronized reset, which asserts without a
-  // clock, so that an address phase driven during the reset release waits
-  assign ahb_hreadyout = ready && ahb_rst_n;
+  // clock, so that an address phase driven during the reset release waits,
+  // and hold it low while a cut-off transfer drains
+  assign ahb_hreadyout = ready && ahb_rst_n && !draining;
 
   // Capture the address phase of a core transfer
   always_ff @(posedge clk_ahb) begin
