@@ -61,3 +61,14 @@ allowance raised, at +2.8 ps. The allowance is uniform, while the gap is 11 to
 13 ps on slice 0 and within 5.5 ps elsewhere, so the other slices' line inputs
 carry hold they do not need. Not checked here: the flat timing and the station
 skew of the second top, which the next sign-off runs.
+
+Even slices only
+----------------
+
+In sign-off 09 (commit 831db63) the allowance on every line input cost setup:
+``ing7_data[94]`` missed by 3.3 ps at SS, with a hold cell of 56 ps (SS) that
+the repair had put on it, while the flow read 25.6 ps of setup there. The
+gaps in the table above are under 2.6 ps on the odd slices, so the allowance
+now applies to the even slices' line inputs alone
+(``LINE_INPUT_HOLD_PORTS``, 1,032 of 2,064 inputs).
+

@@ -122,10 +122,13 @@ export ROUTE_HOLD_MARGIN     = 6
 # line inputs: repair setup to a margin that covers it
 export ROUTE_SETUP_MARGIN    = 5
 # Line inputs trade hold cells and port buffer sizes between the corners.
-# Their hold is repaired with an allowance for sign-off's extraction of the
-# long clock leaf wires (line_hold.tcl).
+# The even slices' line inputs, whose hold sign-off reads 1.4 to 12.8 ps
+# worse than this flow, are repaired with an allowance (line_hold.tcl); on
+# the odd slices the two agree within 2.6 ps, and the allowance only cost
+# them setup.
 export ROUTE_PORTS_TCL       = $(TOP_FLOW_DIR)/line_inputs.tcl
 export ROUTE_CONSTRAINTS_TCL = $(TOP_FLOW_DIR)/line_hold.tcl
+export LINE_INPUT_HOLD_PORTS = ing0* egr0* ing2* egr2* ing4* egr4* ing6* egr6*
 export LINE_INPUT_HOLD_ALLOWANCE = 12
 export LINE_INPUT_PORTS      = ing* egr*
 export LINE_INPUT_BUFFERS    = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL \

@@ -7,6 +7,6 @@
 # The constraints give the line inputs a -min delay of 0. Lower it by the
 # allowance while the routed repair runs, so that their hold is repaired to
 # the margin and the allowance together.
-set line_inputs [get_ports -filter "direction == input" $::env(LINE_INPUT_PORTS)]
+set line_inputs [get_ports -filter "direction == input" $::env(LINE_INPUT_HOLD_PORTS)]
 set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(LINE_INPUT_HOLD_ALLOWANCE)}] $line_inputs
 puts "line_hold: [llength $line_inputs] line inputs held to $::env(LINE_INPUT_HOLD_ALLOWANCE) ps more hold"
