@@ -75,6 +75,43 @@ foreach net $kept {
   $net setDoNotTouch 1
 }
 repair_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+
+# A kept net that the placement stretched past the slew bound may take
+# buffers from the slew repair, with its driver free; the others stay kept
+if {[info exists ::env(ROUTE_KEPT_SLEW)]} {
+  set stretched {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::env(ROUTE_KEPT_SLEW)} {
+        lappend stretched $net
+        break
+      }
+    }
+  }
+  foreach net $stretched {
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 0
+      }
+    }
+  }
+  puts "route_eco: [llength $stretched] kept nets over $::env(ROUTE_KEPT_SLEW) ps of slew freed for the slew repair"
+  if {[llength $stretched]} {
+    repair_design -verbose
+  }
+  foreach net $stretched {
+    $net setDoNotTouch 1
+  }
+}
+
 if {[info exists ::env(ROUTE_PORTS_TCL)]} {
   source $::env(ROUTE_PORTS_TCL)
 }

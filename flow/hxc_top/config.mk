@@ -136,6 +136,9 @@ export LINE_INPUT_BUFFERS    = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP
 # The hops over the inner slices stay as planned: hold cells go on the short
 # nets between repeaters and pins, where a hold cell can't drive a hop
 export ROUTE_KEEP_NETS       = fab_repeater_*_hop
+# A kept hop whose load the placement moved far off may exceed the 320 ps
+# slew bound (347 ps on one hop in the top of 56834f6): buffer it above 290
+export ROUTE_KEPT_SLEW       = 290
 # The clock's trims and delay lines are sized again on the routed wires
 export ROUTE_CLOCK_TCL       = $(TOP_FLOW_DIR)/clock_rebalance.tcl
 
