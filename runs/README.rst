@@ -35,6 +35,10 @@ top_clock_01 build G  final       +3.5      0           +5.0 (1)   0 (2)     0  
 signoff_slice_07      sign-off    +17.9     0           +10.6      -         0      29,508 (3)
 signoff_top_07        sign-off    -17.0     -74         -12.7      -         0      353,567 (3)
 signoff_top_07 fixed  sign-off    +10.9     0           -0.9       -         -      353,567 (3)
+signoff_slice_08      sign-off    +24.1     0           +9.5       -         0      29,508 (3)
+signoff_top_08        sign-off    +2.8      0           +2.1       -         0      353,567 (3)
+signoff_top_09        sign-off    -3.3      -3          +3.2       -         -      353,567 (3)
+top b51fa93           sign-off    +8.7      0           +3.1       -         -      353,567 (3)
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
 In the first table's row notes: slice_route_01 (1) tracks over the router's
@@ -53,7 +57,8 @@ top_clock_01 build G (1) after the routed repair, by its own extraction;
 (2) no gcell edge short of physical tracks. signoff_top_07 timed its clock
 trunk without parasitics (the trunk's nets bore their cells' names);
 signoff_top_07 fixed is the ``--only`` run of the top of 648ec32, without
-DRC.
+DRC. signoff_top_09 stopped before DRC; top b51fa93 is sign-off's ``--only``
+run of the electrical, slack and parasitics groups on a working-tree build.
 
 
 Records
@@ -135,6 +140,10 @@ Records
   cuts and ECC_INJECT past the codeword, and their weaknesses.
 * ``top_hold_01.rst``: why sign-off read the line inputs' hold 11 ps worse
   than the flow, and the allowance in the routed repair.
+* ``signoff_08.rst``: ``make signoff`` from a clean checkout of 4f07751,
+  both levels SIGNOFF PASS, and the own checks' gate simulation from X.
+* ``signoff_09.rst``: sign-offs 09 and 10, stopped on a setup and a slew
+  miss, and the checks of the top of b51fa93.
 * ``mutants_03.rst``: both levels' mutant draws after the RTL copies, and
   their survivors.
 * ``signoff_07.rst``: ``make signoff`` from a clean checkout of 001217a,

@@ -6,8 +6,9 @@ Sign-off 08: make signoff from a clean checkout of 4f07751
 their sources, ran the whole sign-off of each level, then the project's own
 checks. Both levels gave SIGNOFF PASS. The own checks failed on two: the
 station skew, which is listed, and the TDM latency run on the final netlists,
-which found a fault of the RTL. The RTL was mended (831db63) and sign-off 09
-ran on it, so this build is not the one that the README reports.
+which found a fault of the RTL. The RTL was mended (831db63), so the current
+commit's layout is not this one. The record rewrote ``runs/signoff.csv``,
+which is kept with this run's figures of both levels.
 
 Change since sign-off 07
 ------------------------
@@ -75,3 +76,23 @@ power-up until core reset clears them, so in a simulation from X the state
 took X and kept it. The sign-off's own gate simulation, which starts from
 seeded values and from ones, passed. Fix (831db63): the reset puts the slave
 in DRAIN, a constant, which behaves as IDLE once the handshake has closed.
+
+Mutants
+-------
+
+=============  =================  ==================================================
+Level          Caught             Survivors
+=============  =================  ==================================================
+``hxc_slice``  86.7% / 95%        13, 16, 21, 28 (all), 110 (control)
+``hxc_top``    96.7% / 85%        31 (all), 99, 103, 106 (control)
+=============  =================  ==================================================
+
+The slice's survivors and the top's 31, 103 and 106 are those of mutants 03
+(the top's 102 and 105 there). Top survivor 99 is new: in
+``hxc_ahb_slave.sv`` the step from BUSY to CLOSE no longer waits for the
+acknowledge. CLOSE then waits for request and acknowledge to be low, which
+the request keeps high until the acknowledge, so the transfer's timing is
+unchanged; the mutant differs only where core-ready falls between the
+request and its acknowledge, through the bridge's ``busy`` term. No bench run
+reaches that case; it was not worked on. All nine stay listed as misses of
+the bench. The draw on the RTL of 831db63 was not completed in this record.
