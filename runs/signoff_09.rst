@@ -46,10 +46,22 @@ Check                                Result
                                      +13.5 ps (flow's final report)
 sign-off ``--only electrical,        electrical 13 of 13, slack 39 of 39: setup
 slack,parasitics``                   +8.7 ps at SS, hold +3.1 ps at FF
+sign-off ``--only``, 19 groups       passed: size, placement, grid, macros,
+                                     structure, crossings, equiv, rtl, lvs,
+                                     parasitics, corners, power (790.7 mW),
+                                     gatesim (24 of 24); routing, clocks, sdc,
+                                     constrained, exceptions and levels had not
+                                     ended when this was recorded
+``make mutants`` (sign-off's         pass: all 100% (30 of 30), control 85%
+mutants group)                       (17 of 20); survivors 97, 103 and 106, where
+                                     97 is sign-off 08's 99
+CI's other ``make`` targets          passed: model-test, reset-x, bench,
+                                     coverage, early, check-floorplan,
+                                     check-route, equiv, scan-shift
 ``make latency-gates`` (top of       pass: 64 pairs at 10 cycles at RTL and on the
 56834f6, same RTL)                   netlists, in the four-state simulation from X
                                      that failed in sign-off 08
 ===================================  ==============================================
 
-Not run on the top of b51fa93: DRC, static drop, mutants of its RTL in a whole
-run, the own checks other than those above, and the whole ``make signoff``.
+Not run on the top of b51fa93: DRC, static drop, the station skew, flat
+timing and the other own checks, and the whole ``make signoff``.
