@@ -21,16 +21,16 @@ hxc_top,bench_cycles,42956
 hxc_top,bench_egress_gbps,2708.3
 hxc_top,bench_tdm_latency_cycles,10
 hxc_top,bench_tdm_latency_spread_cycles,0
-hxc_top,cell_area_um2,13699.2
+hxc_top,cell_area_um2,13287.6
 hxc_top,core_area_um2,336410
 hxc_top,die_area_um2,353567
 hxc_top,excepted_endpoints,1151
 hxc_top,exceptions,23
-hxc_top,hold_slack_ns,0.002139
+hxc_top,hold_slack_ns,0.003149
 hxc_top,max_delays_ns,12.74
 hxc_top,period_ns,0.74
-hxc_top,power_mw,790.694
-hxc_top,setup_slack_ns,0.002786
-hxc_top,synth_cells,38096
+hxc_top,power_mw,789.287
+hxc_top,setup_slack_ns,0.008675
+hxc_top,synth_cells,38085
 hxc_top,timed_endpoints,63988
-hxc_top,wire_length_um,2.07427e+06
+hxc_top,wire_length_um,2.04035e+06
