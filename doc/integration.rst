@@ -98,8 +98,8 @@ Sign-off 03 timed the top on the slice's views. ``make views`` ran inside
 ``make signoff`` there, and its typical view of the top lacked the slices'
 timing (555 timing groups against 17,579 in the slow view), because the top
 took the slice's views at its slow and fast corners only. The top's typical
-corner now takes the slice's typical view. No run record yet holds a ``make
-views-check`` of a committed build.
+corner now takes the slice's typical view. The own checks of Sign-off 11
+read every view of that build back, 28 of 28.
 
 =========  =================  ============================================================
 Corner     Conditions         Use
@@ -253,30 +253,30 @@ Every clock has 22 ps of setup and 8 ps of hold uncertainty in both modes, and
 every path a 5% derate (0.95 early, 1.05 late). The SRAM macros take 10% each
 way, since they have one typical view for every corner. The skew from a
 station register to the slice port register it serves is budgeted at 20 ps.
-Each of the top's exceptions (23 in Sign-off top 02) has its reason in the
+Each of the top's exceptions (23 in Sign-off 11) has its reason in the
 constraints. The AHB handshake is bounded at 740 ps each way with no hold
 check, and the functional mode cuts the scan inputs within each clock and the
 core chains' scan outputs.
 
 A Liberty view shows a level at its ports only. The paths inside it are timed
-at its own sign-off (the slice: +18.9 ps setup, +11.8 ps hold, Sign-off 06).
+at its own sign-off (the slice: +24.1 ps setup, +9.5 ps hold, Sign-off 11).
 The run records name these effects, which the views cannot show:
 
 ==================================  ===============================================  ===============
 Effect                              Figure                                           Run record
 ==================================  ===============================================  ===============
-``ing_valid``, whose logic inside   met at the top (+3.8 ps setup on ``ing5_data``,  Sign-off 06
-the slice takes 89 ps more than     +3.6 ps hold), because the slice asks more hold
-the data pins'                      and a later arrival of it than the budget
-Station to slice port register      67.0 ps at SS and 41.3 ps at FF against 20 ps    Sign-off 06
-skew
-Slice fabric port registers         spread over 11.2 ps at SS and 10.4 ps at FF,     Sign-off 06
+``ing_valid``, whose logic inside   met at the top, whose worst setup is +8.7 ps at  Sign-off 11
+the slice takes 89 ps more than     SS on ``ing7_data[9]`` and worst hold +3.1 ps
+the data pins'                      at FF, because the slice asks more hold and a
+                                    later arrival of it than the budget
+Station to slice port register      24.9 ps at SS on slice 0 against 20 ps; 18.0    Sign-off 11
+skew                                ps at FF and every other slice met
+Slice fabric port registers         spread over 13.1 ps at SS and 10.2 ps at FF,     Sign-off 11
                                     met, with the slice's tree built to 15 ps
-Line outputs, timed flat            -11.9 ps at SS on 242 outputs (egress data),     Sign-off 06
-                                    where the top on the views meets them
-Hold, timed flat                    +13.7 ps at SS and +4.8 ps at FF on              Sign-off 06
-                                    ``ing0_data[227]``, a line input, with the
-                                    slice's 6 ps repair margin
+Setup, timed flat                   +9.8 ps at SS on ``ing2_data[29]`` into slice    Sign-off 11
+                                    2, met
+Hold, timed flat                    +9.2 ps at SS (a station scan input) and +3.7    Sign-off 11
+                                    ps at FF on ``egr3_data[0]``, met
 ==================================  ===============================================  ===============
 
 The static drop limit of 3% is shared, 0.5% inside each slice and 2.5% at the
@@ -285,18 +285,19 @@ top, because the two drops add. The figures are percentages of 0.7 V:
 =================================  ==========================================  =====  ===============
 Level and grid                     Drop                                        Limit  Run record
 =================================  ==========================================  =====  ===============
-Slice                              0.31% (2.14 mV)                             0.5%   Sign-off 06
+Slice                              0.25% on VDD (1.72 mV), 0.26% on VSS (1.81  0.5%   Sign-off 11
+                                   mV)
 Top, first grid (M7 every 10.83    4.70% on VDD (32.9 mV), 4.69% on VSS        2.5%   Sign-off top 02
 um, bumps centred on the die)      (32.8 mV)
 Top, committed grid, trial         2.35% on VDD (16.5 mV), and 2.25% on VSS    2.5%   Top IR drop
 analysis with sign-off's sources   (15.8 mV) in trial e5 of the same grid
-Top, committed grid, sign-off      2.36% on VDD (16.5 mV), 2.29% on VSS (16.0  2.5%   Sign-off 06
+Top, committed grid, sign-off      2.35% on VDD (16.4 mV), 2.28% on VSS (15.9  2.5%   Sign-off 11
                                    mV)
 =================================  ==========================================  =====  ===============
 
 The top's own cells saw at most 7.6 mV (1.1%) in Sign-off top 02. Every drop
-figure rests on the slices' power at the bench's workload (95.17 mW a slice,
-790.2 mW for the block), which includes the SRAM estimates below.
+figure rests on the slices' power at the bench's workload (94.97 mW a slice,
+789.3 mW for the block, Sign-off 11), which includes the SRAM estimates below.
 
 Routing over a slice
 --------------------
@@ -420,32 +421,28 @@ The SRAM macros have typical timing views only, so every path through them is
 an estimate, derated 10% each way at every corner. Their power is the
 requirements' estimate of 3 mW for each 256x128 and 1 mW for each 256x32
 macro (30 mW for the 14 macros of a slice), which sign-off adds to each
-macro's own figure. The slice's 95.5 mW and the top's 790.6 mW at the
-workload (Sign-off 06) and every drop figure above rest on it. The top's
+macro's own figure. The slice's 94.97 mW and the top's 789.3 mW at the
+workload (Sign-off 11) and every drop figure above rest on it. The top's
 slack at sign-off is timed on the slice's views, not flat, and is an
 estimate too.
 
-Both levels are signed off: SIGNOFF PASS for each in Sign-off 06, one run
+Both levels are signed off: SIGNOFF PASS for each in Sign-off 11, one run
 of ``make signoff`` from a clean checkout. DRC judged 65 of the slice's 324
 windows and 719 of the top's 3,591 in that run, and 719 of the top's in a
 second draw of an earlier layout (Sign-off 03). ASAP7 has no LVS deck, so
 LVS traced the metal to the cells' pins without extracting devices, and the
 SRAMs are black boxes in DRC and LVS. The antenna check did not apply in
 either whole run. The top's setup and hold margins at sign-off are thin
-(+3.8 ps at SS on the line input ``ing5_data[21]``, and +3.6 ps at FF on
-slice 4's read data into its station).
+(+8.7 ps at SS on the line input ``ing7_data[9]``, and +3.1 ps at FF on a
+scan input of slice 2's config request station).
 
-Every row of ``signoff/pending``, each a project check that is not met:
+The row of ``signoff/pending``, a project check that is not met:
 
 =========================  ============================================  ======================
 Row                        Figure                                        Cause, run record
 =========================  ============================================  ======================
-``port-skew/hxc_top``      station to slice port register skew 67.0 ps   gated station groups
-                           at SS and 41.3 ps at FF, against 20 ps        balanced coarsely, and
-                                                                         slices' clock pins
-                                                                         26 ps apart, Sign-off
-                                                                         06
-``flat-timing/hxc_top``    setup -11.9 ps at SS on 242 egress data       flat counts from a
-                           outputs; hold met (+4.8 ps at FF)             slice register, Flat
-                                                                         timing 02, Sign-off 06
+``port-skew/hxc_top``      station to slice port register skew 24.9 ps   slice 0's station
+                           at SS, against 20 ps; 18.0 ps at FF and the   branch against the
+                           other slices met                              slice's tree, Sign-off
+                                                                         11
 =========================  ============================================  ======================

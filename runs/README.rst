@@ -39,6 +39,8 @@ signoff_slice_08      sign-off    +24.1     0           +9.5       -         0  
 signoff_top_08        sign-off    +2.8      0           +2.1       -         0      353,567 (3)
 signoff_top_09        sign-off    -3.3      -3          +3.2       -         -      353,567 (3)
 top b51fa93           sign-off    +8.7      0           +3.1       -         -      353,567 (3)
+signoff_slice_11      sign-off    +24.1     0           +9.5       -         0      29,508 (3)
+signoff_top_11        sign-off    +8.7      0           +3.1       -         0      353,567 (3)
 ====================  ==========  ========  ==========  =========  ========  =====  ================
 
 In the first table's row notes: slice_route_01 (1) tracks over the router's
@@ -58,7 +60,9 @@ top_clock_01 build G (1) after the routed repair, by its own extraction;
 trunk without parasitics (the trunk's nets bore their cells' names);
 signoff_top_07 fixed is the ``--only`` run of the top of 648ec32, without
 DRC. signoff_top_09 stopped before DRC; top b51fa93 is sign-off's ``--only``
-run of the electrical, slack and parasitics groups on a working-tree build.
+run of the electrical, slack and parasitics groups on a working-tree build;
+signoff_slice_11 and signoff_top_11 are the whole runs of ``make signoff``
+from a clean checkout of c214282, the same layout.
 
 
 Records
@@ -144,6 +148,8 @@ Records
   both levels SIGNOFF PASS, and the own checks' gate simulation from X.
 * ``signoff_09.rst``: sign-offs 09 and 10, stopped on a setup and a slew
   miss, and the checks of the top of b51fa93.
+* ``signoff_11.rst``: ``make signoff`` from a clean checkout of c214282,
+  both levels SIGNOFF PASS, and the release runs of that build.
 * ``mutants_03.rst``: both levels' mutant draws after the RTL copies, and
   their survivors.
 * ``signoff_07.rst``: ``make signoff`` from a clean checkout of 001217a,
