@@ -150,6 +150,8 @@ Records
   miss, and the checks of the top of b51fa93.
 * ``signoff_11.rst``: ``make signoff`` from a clean checkout of c214282,
   both levels SIGNOFF PASS, and the release runs of that build.
+* ``views_03.rst``: the hand-off views of sign-off 11 (release 1.1) and
+  their read-back.
 * ``mutants_03.rst``: both levels' mutant draws after the RTL copies, and
   their survivors.
 * ``signoff_07.rst``: ``make signoff`` from a clean checkout of 001217a,

@@ -102,6 +102,30 @@ acknowledge, which differs only where core-ready falls inside a transfer;
 no bench run reaches that case. All eight survivors stay listed as misses
 of the bench.
 
+Release runs
+------------
+
+On the same build, from a clean checkout of 30f92a9 (which adds only the
+record of this run to c214282) with the locked limits beside it,
+``signoff run signoff/hxc_slice.toml --release`` and then ``signoff run
+signoff/hxc_top.toml --release``, each with an output folder of its own, one
+at a time (09:19 to 10:19)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 778 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hxc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2804 s
+    PASS  faults       1 of 1 items passed, 1 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hxc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The release bars passed at both levels, and each run's figures matched
+those that the recorded run wrote to ``runs/signoff.csv``. The views of
+this build and their read-back are in ``runs/views_03.rst``.
+
 Not run
 -------
 
