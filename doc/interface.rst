@@ -345,8 +345,8 @@ Egress e's credit count is zero after core reset, and ``egr_credit`` pulses
 are ignored until software writes CREDIT_INIT[e]. That write sets the count
 and its ceiling to the written value. The written value pays for the requests
 formed from the edge on which the write lands, and a grant whose request was
-already in the request register then spends nothing. Each cell granted to egress e spends one
-credit, and each pulse returns one, up to the ceiling. TDM words spend no
+already in the request register then spends nothing. Each cell granted to
+egress e spends one credit, and each pulse returns one, up to the ceiling. TDM words spend no
 credit. ``egr_credit`` high in consecutive cycles returns one credit for each
 cycle. A pulse and a grant in the same cycle both apply. A count of 32 covers
 the round trip from grant to credit. Software writes CREDIT_INIT[e] while
