@@ -11,11 +11,11 @@ include tools/equiv.mk
 include tools/cover.mk
 include flow/common/own_checks.mk
 
-.PHONY: test model-test reset-x bench mutants flow slice top early check-floorplan check-route clean \
+.PHONY: test model-test reset-x small-build bench mutants flow slice top early check-floorplan check-route clean \
   scan-shift-slice scan-shift-top scan-shift coverage latency-table latency-gates latency-records views views-write views-check own-checks signoff
 
 # Everything that a landing must pass, in the order of their cost
-test: model-test reset-x bench coverage flow early check-floorplan check-route equiv scan-shift mutants
+test: model-test reset-x small-build bench coverage flow early check-floorplan check-route equiv scan-shift mutants
 	@echo "test: $(words $^) targets ended without error: $^"
 
 # Reference model
@@ -23,12 +23,34 @@ model-test:
 	$(PYTHON) -m pytest model/tests -q
 
 # Four-state reset simulation of the whole design
-RESET_X_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/hxc_top.json"))["files"]))') \
-  tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v tb/models/ICGx1_ASAP7_75t_L.v tests/cases/reset_x_tb.sv
+DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/hxc_top.json"))["files"]))')
+MACRO_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v tb/models/ICGx1_ASAP7_75t_L.v
+RESET_X_FILES = $(DESIGN_FILES) $(MACRO_MODELS) tests/cases/reset_x_tb.sv
 
 reset-x:
 	@mkdir -p $(CHECKS)/reset_x
 	cd $(CHECKS)/reset_x && $(FOURSTATE_SIM) $(addprefix $(CURDIR)/,$(RESET_X_FILES)) $(FOURSTATE_TOP) reset_x_tb $(FOURSTATE_SEED) 1
+
+# Build of four slices, the fewest accepted, in the four-state simulator. The
+# package is copied with NUM_SLICES changed, and the bench watches the ports
+# of the absent slices.
+SMALL_SLICES = 4
+SMALL_DIR = $(CHECKS)/small_build
+SMALL_FILES = $(filter-out rtl/hxc_pkg.sv,$(DESIGN_FILES)) $(MACRO_MODELS) tests/cases/small_build_tb.sv
+
+small-build:
+	@mkdir -p $(SMALL_DIR)
+	@echo "small-build: rtl/hxc_pkg.sv with NUM_SLICES = $(SMALL_SLICES)"
+	@sed 's/^\(  localparam int NUM_SLICES = \)8;/\1$(SMALL_SLICES);/' rtl/hxc_pkg.sv > $(SMALL_DIR)/hxc_pkg.sv
+	@grep -q '^  localparam int NUM_SLICES = $(SMALL_SLICES);' $(SMALL_DIR)/hxc_pkg.sv || \
+	  { echo "small-build: no NUM_SLICES = 8 line in rtl/hxc_pkg.sv"; exit 1; }
+	@status=0; \
+	( cd $(SMALL_DIR) && $(FOURSTATE_SIM) hxc_pkg.sv $(addprefix $(CURDIR)/,$(SMALL_FILES)) \
+	  $(FOURSTATE_TOP) small_build_tb $(FOURSTATE_SEED) 1 ) > $(SMALL_DIR)/run.log 2>&1 || status=$$?; \
+	cat $(SMALL_DIR)/run.log; \
+	test $$status = 0 || { echo "small-build: simulator exit $$status"; exit 1; }; \
+	grep -q '^SMALL BUILD PASS' $(SMALL_DIR)/run.log && ! grep -q 'SMALL BUILD FAIL' $(SMALL_DIR)/run.log || \
+	  { echo "small-build: no SMALL BUILD PASS line"; exit 1; }
 
 # Lock, design and bench of each level; the slice is tested by the top's bench
 bench:

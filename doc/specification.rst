@@ -40,6 +40,12 @@ Whole design with 8 slices     172,723     8 x 16,855 + 37,883
 ``NUM_SLICES`` is a constant of the package ``hxc_pkg``, which both levels
 read, because a hardened partition takes no parameter from its parent.
 
+``make small-build`` builds the design with four slices, the fewest accepted,
+from a copy of the package. Its testbench reads ``AHB_ID`` to confirm the
+count, drives the inputs of slices 4 to 7 at random and fails if any of their
+outputs, scan outputs included, is not 0 at a ``clk_core`` edge. The run lasts
+until every present slice has changed ``ing_frame``.
+
 Data flow
 ---------
 
