@@ -179,6 +179,15 @@ module hxc_tb;
   int error_limit = MAX_ERRORS;
   logic [SLICES-1:0] last_ready = '0;
 
+  // Build under test, from +slices. Slices at or above the count are absent:
+  // their inputs are driven from a generator of their own and their outputs
+  // must stay low.
+  int present_slices = SLICES;
+  logic [SLICES-1:0] present_mask = '1;
+  bit slices_read = 1'b0;
+  logic [31:0] absent_seed = 32'h6A09_E667;
+  logic [2*SLICES-1:0] bad_egress_sent = '0;
+
   // Core reset tracking
   bit waiting_ready_fall = 1'b1;
   bit ready_low = 1'b0;
@@ -320,6 +329,29 @@ module hxc_tb;
     $display("[%0d] %s", cycle, message);
   endfunction
 
+  // Read the slice count of the build once; a count outside 4 to 8 ends the run
+  function automatic void read_slices();
+    int count;
+    if (slices_read)
+      return;
+    slices_read = 1'b1;
+    if (!$value$plusargs("slices=%d", count))
+      count = SLICES;
+    if (count < 4 || count > SLICES) begin
+      errors++;
+      $display("ERROR [%0d] bench: +slices=%0d is outside 4 to %0d", cycle, count, SLICES);
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+    present_slices = count;
+    present_mask = SLICES'((1 << count) - 1);
+  endfunction
+
+  // Number of a slice or egress, or a present stand-in in a smaller build
+  function automatic int present_or(int index, int other);
+    return index < present_slices ? index : other;
+  endfunction
+
   function automatic longint t0_of(int frame);
     return frame0_t0 + 64'(SLOTS) * 64'(frame);
   endfunction
@@ -415,6 +447,12 @@ module hxc_tb;
            addr[11:0] < 12'h800;
   endfunction
 
+  // CREDIT_INIT of a present egress; those of absent egresses ignore writes
+  function automatic bit is_credit_init(logic [31:0] addr, output int egress);
+    egress = int'((addr - addr_credit_init(0)) >> 2);
+    return addr >= addr_credit_init(0) && addr <= addr_credit_init(7) && egress < present_slices;
+  endfunction
+
   function automatic bit is_ring_cfg(logic [31:0] addr, output int slice, output int egress);
     slice = int'((addr - 32'h0001_0000) >> 12);
     egress = int'(addr[4:2]);
@@ -429,8 +467,7 @@ module hxc_tb;
       ring_pending[slice][egress] = 1'b1;
       ring_pending_enable[slice][egress] = request.wdata[31];
     end
-    if (request.write && request.addr >= addr_credit_init(0) && request.addr <= addr_credit_init(7)) begin
-      egress = int'((request.addr - addr_credit_init(0)) >> 2);
+    if (request.write && is_credit_init(request.addr, egress)) begin
       saved_known[egress] = credit_known[egress];
       saved_ceiling[egress] = credit_ceiling[egress];
       saved_model[egress] = credit_model[egress];
@@ -470,9 +507,7 @@ module hxc_tb;
     int slice;
     int entry;
     int egress;
-    if (request.write && request.addr >= addr_credit_init(0) && request.addr <= addr_credit_init(7) &&
-        resp != RESP_OKAY) begin
-      egress = int'((request.addr - addr_credit_init(0)) >> 2);
+    if (request.write && is_credit_init(request.addr, egress) && resp != RESP_OKAY) begin
       credit_known[egress] = saved_known[egress];
       credit_ceiling[egress] = saved_ceiling[egress];
       credit_model[egress] = saved_model[egress];
@@ -803,18 +838,18 @@ module hxc_tb;
     end
 
     if (ready_low) begin
-      if (egr_valid != '0)
+      if ((egr_valid & present_mask) != '0)
         fail($sformatf("egr_valid=%02h while the core is in reset or clearing", egr_valid));
-      if (egr_err != '0)
+      if ((egr_err & present_mask) != '0)
         fail($sformatf("egr_err=%02h while the core is in reset or clearing", egr_err));
       if (!core_running || cycle <= reset_rise_cycle + 1) begin
-        if (ing_sof != '0)
+        if ((ing_sof & present_mask) != '0)
           fail($sformatf("ing_sof=%02h in reset", ing_sof));
-        if (egr_sof != '0)
+        if ((egr_sof & present_mask) != '0)
           fail($sformatf("egr_sof=%02h in reset", egr_sof));
       end
-      if (ing_ready != '0) begin
-        if (ing_ready != '1)
+      if ((ing_ready & present_mask) != '0) begin
+        if ((ing_ready & present_mask) != present_mask)
           fail($sformatf("ing_ready=%02h: slices leave the clear on different cycles", ing_ready));
         if (!core_running)
           fail("ing_ready high while rst_core_n is low");
@@ -832,7 +867,7 @@ module hxc_tb;
       return;
     end
 
-    if (ing_ready != '1)
+    if ((ing_ready & present_mask) != present_mask)
       fail($sformatf("ing_ready=%02h outside reset and clear", ing_ready));
   endfunction
 
@@ -841,9 +876,9 @@ module hxc_tb;
     longint next;
     if (!core_running || waiting_ready_fall || (ready_low && cycle <= reset_rise_cycle + 1))
       return;
-    if (ing_sof != '0 && ing_sof != '1)
+    if ((ing_sof & present_mask) != '0 && (ing_sof & present_mask) != present_mask)
       fail($sformatf("ing_sof=%02h differs between slices", ing_sof));
-    if (ing_frame != '0 && ing_frame != '1)
+    if ((ing_frame & present_mask) != '0 && (ing_frame & present_mask) != present_mask)
       fail($sformatf("ing_frame=%02h differs between slices", ing_frame));
     next = cycle + 1;
     if (ing_sof[0]) begin
@@ -909,8 +944,8 @@ module hxc_tb;
       for (int e = 0; e < SLICES; e++) begin
         entry = tdm_on ? cm[e][active_mem][s] : 32'h0;
         bank[e] = int'(entry[11:8]);
-        usable[e] = entry[15] && !(^entry[16:0]) && entry[11:8] < SLICES;
-        if (^entry[16:0] || (entry[15] && entry[11:8] >= SLICES))
+        usable[e] = entry[15] && !(^entry[16:0]) && entry[11:8] < present_slices;
+        if (^entry[16:0] || (entry[15] && entry[11:8] >= present_slices))
           exp_cal_error[e] = 1'b1;
         exp_kind[index][e][s] = SLOT_FREE;
         exp_bank[index][e][s] = 8'(bank[e]);
@@ -1018,7 +1053,7 @@ module hxc_tb;
       fail($sformatf("cell for egress %0d left egress %0d", cell_egress(clean), egress));
       return;
     end
-    if (source >= SLICES || clean !== cell_word(source, egress, number, cell_epoch(clean))) begin
+    if (source >= present_slices || clean !== cell_word(source, egress, number, cell_epoch(clean))) begin
       fail($sformatf("egress %0d: corrupt cell word, tag 0x%08h", egress, clean[255:224]));
       return;
     end
@@ -1062,10 +1097,10 @@ module hxc_tb;
       slot = int'((cycle - frame0_t0 - TDM_LATENCY) % SLOTS);
     end
     expect_sof = frame >= 0 && slot == 0;
-    if (!waiting_ready_fall && egr_sof != {SLICES{expect_sof}})
+    if (!waiting_ready_fall && (egr_sof & present_mask) != ({SLICES{expect_sof}} & present_mask))
       fail($sformatf("egr_sof=%02h in %s", egr_sof, frame >= 0 ? $sformatf("slot %0d of frame %0d", slot, frame) :
                      "the output cycles before frame 0"));
-    for (int e = 0; e < SLICES; e++) begin
+    for (int e = 0; e < present_slices; e++) begin
       kind = frame >= 0 ? exp_kind[frame % 2][e][slot] : SLOT_FREE;
       if (egr_err[e] && !egr_valid[e])
         fail($sformatf("egr_err[%0d] without egr_valid", e));
@@ -1113,7 +1148,7 @@ module hxc_tb;
   // Return credits after the downstream delay
   function automatic void drive_credits();
     bit pulse;
-    for (int e = 0; e < SLICES; e++) begin
+    for (int e = 0; e < present_slices; e++) begin
       pulse = 1'b0;
       if (!credit_hold[e] && credit_due[e].size() != 0 && credit_due[e][0] <= cycle) begin
         void'(credit_due[e].pop_front());
@@ -1152,7 +1187,7 @@ module hxc_tb;
       end
     end else begin
       egress = cell_egress(word);
-      if (egress >= SLICES) begin
+      if (egress >= present_slices) begin
         exp_drop_egress[slice]++;
       end else begin
         if (tracing)
@@ -1183,17 +1218,22 @@ module hxc_tb;
     end
   endfunction
 
-  // Pick the egress of the next cell of a slice
+  // Pick the egress of the next cell of a slice. A missing egress is drawn
+  // from the first absent one up to 15.
   function automatic int pick_egress(int slice);
     logic [31:0] draw;
     int allowed [SLICES];
     int count;
+    int missing;
     traffic_seed[slice] = mix(traffic_seed[slice]);
     draw = traffic_seed[slice];
-    if (int'(draw[31:24]) < bad_egress_rate[slice])
-      return SLICES + int'(draw[2:0]);
+    if (int'(draw[31:24]) < bad_egress_rate[slice]) begin
+      missing = present_slices + int'(draw[7:0]) % (2 * SLICES - present_slices);
+      bad_egress_sent[missing] = 1'b1;
+      return missing;
+    end
     count = 0;
-    for (int e = 0; e < SLICES; e++)
+    for (int e = 0; e < present_slices; e++)
       if (cell_mask[slice][e] && !ring_quiet[slice][e] && cell_budget[slice][e] != 0) begin
         allowed[count] = e;
         count++;
@@ -1211,7 +1251,7 @@ module hxc_tb;
     int position;
     int slot;
     int egress;
-    for (int b = 0; b < SLICES; b++) begin
+    for (int b = 0; b < present_slices; b++) begin
       send = 1'b0;
       word = {fill(32'(cycle) ^ 32'(b)), 32'hFFFF_FFFF};
       frame = frame_of(cycle);
@@ -1234,7 +1274,7 @@ module hxc_tb;
         traffic_seed[b] = mix(traffic_seed[b] ^ 32'h5bd1_e995);
         if (int'(traffic_seed[b][15:8]) < cell_rate[b]) begin
           egress = pick_egress(b);
-          if (egress >= SLICES) begin
+          if (egress >= present_slices) begin
             word = cell_word(b, egress, 0, epoch);
             send = 1'b1;
           end else if (egress >= 0) begin
@@ -1264,6 +1304,26 @@ module hxc_tb;
     end
   endfunction
 
+  // Drive the inputs of absent slices at random
+  function automatic void drive_absent();
+    for (int b = present_slices; b < SLICES; b++) begin
+      absent_seed = mix(absent_seed);
+      ing_valid[b] = absent_seed[0];
+      egr_credit[b] = absent_seed[1];
+      ing_data[b] = {absent_seed, fill(absent_seed)};
+    end
+  endfunction
+
+  // Check that every output of the absent slices is low
+  function automatic void check_absent_ports();
+    for (int b = present_slices; b < SLICES; b++)
+      if (ing_ready[b] !== 1'b0 || ing_sof[b] !== 1'b0 || ing_frame[b] !== 1'b0 || egr_valid[b] !== 1'b0 ||
+          egr_sof[b] !== 1'b0 || egr_err[b] !== 1'b0 || egr_data[b] !== '0)
+        fail($sformatf("absent slice %0d: ing_ready=%b ing_sof=%b ing_frame=%b egr_valid=%b egr_sof=%b egr_err=%b egr_data %s",
+                       b, ing_ready[b], ing_sof[b], ing_frame[b], egr_valid[b], egr_sof[b], egr_err[b],
+                       egr_data[b] === '0 ? "0" : $sformatf("tag 0x%08h", egr_data[b][255:224])));
+  endfunction
+
   // Check the edge that ends this cycle against the release window: no
   // transfer before it opens, and a transfer at every slice on its last edge.
   // After a pulse of a cycle or two the reset reaches a slice only after
@@ -1280,7 +1340,7 @@ module hxc_tb;
     end
     edge_number = cycle + 1 - release_cycle;
     release_reached |= ~ing_ready;
-    transfer = ing_valid & ing_ready & release_reached;
+    transfer = ing_valid & ing_ready & release_reached & present_mask;
     if (transfer != '0 && first_transfer_edge == 0) begin
       first_transfer_edge = edge_number;
       if (edge_number < FIRST_TRANSFER_EDGE)
@@ -1291,7 +1351,7 @@ module hxc_tb;
       if (release_reached != '1)
         fail($sformatf("ing_ready never low at slices %02h between the rise of rst_core_n and edge %0d",
                        ~release_reached, edge_number));
-      else if (transfer != '1)
+      else if (transfer != present_mask)
         fail($sformatf("ing_ready=%02h with ing_valid high on edge %0d after rst_core_n rose, the last of the window",
                        ing_ready, edge_number));
       if (first_transfer_edge == 0)
@@ -1318,6 +1378,7 @@ module hxc_tb;
     load_phase = 1'b0;
     measure_from = -1;
     measure_to = -1;
+    bad_egress_sent = '0;
     for (int b = 0; b < SLICES; b++) begin
       for (int s = 0; s < SLOTS; s++)
         tdm_plan[b][s] = -1;
@@ -1353,6 +1414,7 @@ module hxc_tb;
 
   // One step per core cycle, at the falling edge
   initial begin
+    read_slices();
     for (int b = 0; b < SLICES; b++)
       ing_data[b] = '0;
     bench_defaults();
@@ -1370,8 +1432,10 @@ module hxc_tb;
       if (frames_on && cycle >= frame0_t0 && (cycle - frame0_t0) % SLOTS == 0)
         frame_start(frame_of(cycle));
       check_egress();
+      check_absent_ports();
       drive_credits();
       drive_ingress();
+      drive_absent();
       check_release();
       if (cycle - test_start > watchdog_limit) begin
         $display("BENCH FAIL: watchdog at cycle %0d", cycle);
@@ -1464,15 +1528,15 @@ module hxc_tb;
     release_core_reset();
     note("resets released");
     wait_core_ready();
-    ahb_check(ADDR_AHB_ID, AHB_ID_VALUE, '1, "AHB_ID");
+    ahb_check(ADDR_AHB_ID, ahb_id_value(present_slices), '1, "AHB_ID");
     wait_clear();
     wait_frame0();
   endtask
 
   // Configuration
   task automatic setup_rings(input int size);
-    for (int b = 0; b < SLICES; b++)
-      for (int e = 0; e < SLICES; e++)
+    for (int b = 0; b < present_slices; b++)
+      for (int e = 0; e < present_slices; e++)
         ahb_post(addr_ring_cfg(b, e), ring_cfg(size * e, size, 1'b1));
     ahb_idle_wait();
   endtask
@@ -1484,12 +1548,12 @@ module hxc_tb;
   endtask
 
   function automatic int latin_bank(int egress, int slot);
-    return ((slot >> 1) + egress) % SLICES;
+    return ((slot >> 1) + egress) % present_slices;
   endfunction
 
-  // Odd slots below a limit, egress e slot t from bank (t/2 + e) mod 8
+  // Odd slots below a limit, egress e slot t from bank (t/2 + e) mod the slice count
   task automatic load_latin(input int limit, input logic [SLICES-1:0] egresses = '1);
-    for (int e = 0; e < SLICES; e++)
+    for (int e = 0; e < present_slices; e++)
       if (egresses[e])
         for (int t = 1; t < limit; t += 2)
           ahb_post(addr_cm(e, t), cal_entry(latin_bank(e, t), t));
@@ -1497,7 +1561,7 @@ module hxc_tb;
   endtask
 
   function automatic void plan_latin(int limit);
-    for (int b = 0; b < SLICES; b++) begin
+    for (int b = 0; b < present_slices; b++) begin
       for (int t = 1; t < limit; t += 2)
         tdm_plan[b][t] = t;
       tdm_send_on[b] = 1'b1;
@@ -1558,7 +1622,7 @@ module hxc_tb;
     longint sent;
     longint arrived;
     longint disabled;
-    for (int b = 0; b < SLICES; b++) begin
+    for (int b = 0; b < present_slices; b++) begin
       lost = 0;
       sent = 0;
       arrived = 0;
@@ -1589,18 +1653,56 @@ module hxc_tb;
         fail($sformatf("slice %0d: DROP_LATE=%0d, expected %0d", b, value[15:0], exp_drop_late[b]));
       note($sformatf("slice %0d: %0d cells accepted, %0d delivered, %0d dropped", b, sent, arrived, lost));
     end
-    for (int e = 0; e < SLICES; e++) begin
+    for (int e = 0; e < present_slices; e++) begin
       ahb_check(addr_slice(e, ECC_CORRECTED), 32'(exp_corrected[e]), 32'hFFFF, $sformatf("ECC_CORRECTED[%0d]", e));
       ahb_check(addr_slice(e, ECC_UNCORRECT), 32'(exp_uncorrect[e]), 32'hFFFF, $sformatf("ECC_UNCORRECT[%0d]", e));
     end
   endtask
 
+  // Every ring, and the occupancy counter of every pair, absent ones included
   task automatic check_rings_empty();
     for (int b = 0; b < SLICES; b++)
       for (int e = 0; e < SLICES; e++) begin
-        ahb_check(addr_ring_status(b, e), 32'h8000_0000, 32'h8000_03FF, $sformatf("RING_STATUS %0d/%0d", b, e));
-        ahb_check(addr_occupancy(b, e), 32'h0, 32'h3FF, $sformatf("OCCUPANCY %0d/%0d", b, e));
+        if (b < present_slices)
+          ahb_check(addr_ring_status(b, e), 32'h8000_0000, 32'h8000_03FF, $sformatf("RING_STATUS %0d/%0d", b, e));
+        ahb_check(addr_occupancy(b, e), 32'h0, b < present_slices && e < present_slices ? 32'h3FF : '1,
+                  $sformatf("OCCUPANCY %0d/%0d", b, e));
       end
+  endtask
+
+  // CREDIT_INIT and CREDIT of the absent egresses, and OCCUPANCY of every
+  // pair with an absent bank or egress, read 0. With writes, each register
+  // is written with a value other than 0 and read straight behind the write.
+  task automatic check_absent_registers(input string when, input bit write);
+    int ids [$];
+    string names [$];
+    int id;
+    if (present_slices == SLICES)
+      return;
+    note($sformatf("registers of absent egresses and banks %s", when));
+    for (int e = present_slices; e < SLICES; e++) begin
+      if (write)
+        ahb_start(addr_credit_init(e), 1'b1, 32'hA5A5_A500 | 32'(6'h3F ^ 6'(5 * e)), EXPECT_OKAY, 3'b010, id);
+      ahb_start(addr_credit_init(e), 1'b0, 32'h0, EXPECT_OKAY, 3'b010, id);
+      ids.push_back(id);
+      names.push_back($sformatf("CREDIT_INIT[%0d]", e));
+      ahb_start(addr_credit(e), 1'b0, 32'h0, EXPECT_OKAY, 3'b010, id);
+      ids.push_back(id);
+      names.push_back($sformatf("CREDIT[%0d]", e));
+    end
+    for (int b = 0; b < SLICES; b++)
+      for (int e = 0; e < SLICES; e++)
+        if (b >= present_slices || e >= present_slices) begin
+          if (write)
+            ahb_start(addr_occupancy(b, e), 1'b1, 32'h0000_03FF, EXPECT_OKAY, 3'b010, id);
+          ahb_start(addr_occupancy(b, e), 1'b0, 32'h0, EXPECT_OKAY, 3'b010, id);
+          ids.push_back(id);
+          names.push_back($sformatf("OCCUPANCY %0d/%0d", b, e));
+        end
+    ahb_wait(id);
+    foreach (ids[i])
+      if (result_rdata[ids[i] % AHB_RESULTS] !== 32'h0)
+        fail($sformatf("%s reads 0x%08h %s, expected 0", names[i], result_rdata[ids[i] % AHB_RESULTS], when));
   endtask
 
   // Latency of every bank-egress pair, with and without cells
@@ -1610,8 +1712,8 @@ module hxc_tb;
     most = -1;
     least = 1000;
     for (int phase = 0; phase < 2; phase++)
-      for (int b = 0; b < SLICES; b++)
-        for (int e = 0; e < SLICES; e++) begin
+      for (int b = 0; b < present_slices; b++)
+        for (int e = 0; e < present_slices; e++) begin
           if (latency_max[phase][b][e] < 0)
             fail($sformatf("pair %0d->%0d not measured %s cells", b, e, phase ? "with" : "without"));
           if (latency_max[phase][b][e] > most)
@@ -1624,8 +1726,8 @@ module hxc_tb;
 
     // Print every pair for the latency table
     for (int phase = 0; phase < 2; phase++)
-      for (int b = 0; b < SLICES; b++)
-        for (int e = 0; e < SLICES; e++)
+      for (int b = 0; b < present_slices; b++)
+        for (int e = 0; e < present_slices; e++)
           if (latency_max[phase][b][e] < 0)
             $display("TDM_PAIR bank %0d egress %0d cells %0d none", b, e, phase);
           else
@@ -1677,7 +1779,8 @@ module hxc_tb;
     report_latency();
   endtask
 
-  // Core reset under traffic, with AHB accesses around core-ready
+  // Core reset under traffic, with AHB accesses around core-ready. The
+  // CREDIT_INIT writes go to the last egress, which takes no cells.
   task automatic reset_with_poll(input int length);
     logic [31:0] status;
     int id;
@@ -1688,6 +1791,8 @@ module hxc_tb;
     int last_okay;
     int data;
     int refused;
+    int polled;
+    polled = present_slices - 1;
     refused = 0;
     seen_low = 1'b0;
     okay_while_low = 1'b0;
@@ -1711,7 +1816,7 @@ module hxc_tb;
           fail("a core write got OKAY between two AHB_STATUS reads of core-ready low");
         seen_low = 1'b1;
       end
-      ahb_start(addr_credit_init(7), 1'b1, 32'(data), EXPECT_ANY, 3'b010, id);
+      ahb_start(addr_credit_init(polled), 1'b1, 32'(data), EXPECT_ANY, 3'b010, id);
       ahb_wait(id);
       resp = ahb_resp_of(id);
       okay_while_low = seen_low && !status[0] && resp == RESP_OKAY;
@@ -1731,18 +1836,22 @@ module hxc_tb;
       fail("no core access was tried and refused while core-ready was low");
 
     // First cycle after core-ready rises; the slice holds it until its clear ends
-    ahb_write(addr_ring_cfg(6, 7), ring_cfg(200, 8, 1'b0));
+    ahb_write(addr_ring_cfg(present_slices - 2, polled), ring_cfg(200, 8, 1'b0));
     note($sformatf("core-ready back after %0d polls, %0d core writes refused", polls, refused));
-    ahb_check(addr_ring_cfg(6, 7), ring_cfg(200, 8, 1'b0), 32'h8001_FFFF, "RING_CFG written first after core-ready");
-    ahb_check(addr_credit_init(7), 32'(last_okay), 32'h3F, "CREDIT_INIT[7] after the writes around reset");
+    ahb_check(addr_ring_cfg(present_slices - 2, polled), ring_cfg(200, 8, 1'b0), 32'h8001_FFFF,
+              "RING_CFG written first after core-ready");
+    ahb_check(addr_credit_init(polled), 32'(last_okay), 32'h3F,
+              $sformatf("CREDIT_INIT[%0d] after the writes around reset", polled));
   endtask
 
   // Three-cycle core reset while a connection-memory write waits
   task automatic short_reset_during_write();
     int first;
     int second;
+    int slice;
     logic [31:0] status;
-    ahb_start(addr_cm(4, 77), 1'b1, 32'h0001_ABCD, EXPECT_ANY, 3'b010, first);
+    slice = present_or(4, present_slices - 1);
+    ahb_start(addr_cm(slice, 77), 1'b1, 32'h0001_ABCD, EXPECT_ANY, 3'b010, first);
     while (!(data_valid && data_request.id == first))
       @(posedge clk_ahb);
     #0.3;
@@ -1753,31 +1862,34 @@ module hxc_tb;
     do
       ahb_read(ADDR_AHB_STATUS, status);
     while (!status[0]);
-    ahb_start(addr_cm(4, 78), 1'b1, 32'h0001_1234, EXPECT_OKAY, 3'b010, second);
+    ahb_start(addr_cm(slice, 78), 1'b1, 32'h0001_1234, EXPECT_OKAY, 3'b010, second);
     ahb_wait(second);
     if (result_done[second % AHB_RESULTS] < reset_rise_cycle + CLEAR_CYCLES)
       fail("connection-memory write done during the clear");
-    ahb_check(addr_cm(4, 77), 32'h0, '1, "CM entry of the write cut by the core reset");
-    ahb_check(addr_cm(4, 78), 32'h0001_1234, '1, "CM entry written first after core-ready");
+    ahb_check(addr_cm(slice, 77), 32'h0, '1, "CM entry of the write cut by the core reset");
+    ahb_check(addr_cm(slice, 78), 32'h0001_1234, '1, "CM entry written first after core-ready");
   endtask
 
-  task automatic check_reset_values();
+  // Registers after the reset of reset_with_poll. The rings of egress held
+  // were full when it came.
+  task automatic check_reset_values(input int held);
     logic [31:0] value;
     ahb_check(ADDR_CTRL, 32'h0, 32'h1, "CTRL after core reset");
     ahb_check(ADDR_STATUS, 32'h0, 32'h1, "STATUS after core reset");
-    for (int e = 0; e < 7; e++)
-      ahb_check(addr_credit_init(e), 32'h0, 32'h3F, $sformatf("CREDIT_INIT[%0d] after core reset", e));
+    for (int e = 0; e < SLICES; e++)
+      if (e != present_slices - 1)
+        ahb_check(addr_credit_init(e), 32'h0, 32'h3F, $sformatf("CREDIT_INIT[%0d] after core reset", e));
     ahb_read(addr_slice(0, SLICE_STATUS), value);
     if (!value[0] || value[1])
       fail($sformatf("SLICE_STATUS=0x%08h after the clear", value));
     if (result_done[(next_id - 1) % AHB_RESULTS] < reset_rise_cycle + CLEAR_CYCLES)
       fail("slice register read done during the clear");
-    for (int b = 0; b < SLICES; b++) begin
-      ahb_check(addr_ring_status(b, 6), 32'h8000_0000, 32'h8000_03FF, "RING_STATUS of a ring that held cells");
-      ahb_check(addr_ring_cfg(b, (b + 2) % SLICES), 32'h0, '1, "RING_CFG after core reset");
+    for (int b = 0; b < present_slices; b++) begin
+      ahb_check(addr_ring_status(b, held), 32'h8000_0000, 32'h8000_03FF, "RING_STATUS of a ring that held cells");
+      ahb_check(addr_ring_cfg(b, (b + 2) % present_slices), 32'h0, '1, "RING_CFG after core reset");
       ahb_check(addr_cm(b, 1), 32'h0, '1, "CM entry after core reset");
       ahb_check(addr_slice(b, DROP_FULL), 32'h0, 32'hFFFF, "DROP_FULL after core reset");
-      ahb_check(addr_occupancy(b, (b + 1) % SLICES), 32'h0, 32'h3FF, "OCCUPANCY after core reset");
+      ahb_check(addr_occupancy(b, (b + 1) % present_slices), 32'h0, 32'h3FF, "OCCUPANCY after core reset");
     end
   endtask
 
@@ -1788,22 +1900,44 @@ module hxc_tb;
   task automatic reset_busy_rings(input int diagonal, input int length);
     int frame;
     int position;
+    longint reset_at;
     longint taken_before [SLICES];
-    setup_rings(32);
+    setup_rings(SLOTS / present_slices);
     set_cells(256);
-    core_cycles(250);
-    setup_credits(32);
-    core_cycles(100);
+    if (present_slices == SLICES) begin
+      core_cycles(250);
+      setup_credits(32);
+      core_cycles(100);
 
-    // Start the reset at the wanted diagonal
-    wait_frame(frame_of(cycle) + 1);
-    frame = frame_of(cycle);
-    position = 64 + ((diagonal - frame - 64) % SLICES + SLICES) % SLICES;
-    wait_position(position - 64);
-    for (int e = 0; e < SLICES; e++)
-      taken_before[e] = delivered_to(e);
-    wait_position(position);
-    for (int e = 0; e < SLICES; e++)
+      // Start the reset at the wanted diagonal
+      wait_frame(frame_of(cycle) + 1);
+      frame = frame_of(cycle);
+      position = 64 + ((diagonal - frame - 64) % SLICES + SLICES) % SLICES;
+      wait_position(position - 64);
+      for (int e = 0; e < present_slices; e++)
+        taken_before[e] = delivered_to(e);
+      wait_position(position);
+    end else begin
+      // With fewer slices some diagonals hold fewer pairs, so some rings are
+      // read faster than they fill. Fill every ring to the top with no
+      // credits, then write the credits and reset soon after.
+      core_cycles(600);
+      for (int e = 0; e < present_slices; e++)
+        ahb_post(addr_credit_init(e), 32'd32);
+      ahb_idle_wait();
+      reset_at = cycle + 80;
+      while ((frame_of(reset_at) + int'((reset_at - frame0_t0) % SLOTS)) % SLICES != diagonal)
+        reset_at++;
+      frame = frame_of(reset_at);
+      position = int'((reset_at - frame0_t0) % SLOTS);
+      while (cycle < reset_at - 64)
+        @(negedge clk_core);
+      for (int e = 0; e < present_slices; e++)
+        taken_before[e] = delivered_to(e);
+      while (cycle < reset_at)
+        @(negedge clk_core);
+    end
+    for (int e = 0; e < present_slices; e++)
       if (delivered_to(e) - taken_before[e] < 60)
         fail($sformatf("bench: egress %0d took %0d cells in the 64 cycles before the reset, so its rings ran dry", e,
                        delivered_to(e) - taken_before[e]));
@@ -1818,8 +1952,9 @@ module hxc_tb;
     // Read back every ring of every slice
     for (int b = 0; b < SLICES; b++)
       for (int e = 0; e < SLICES; e++) begin
-        ahb_check(addr_ring_status(b, e), 32'h8000_0000, 32'h8000_03FF,
-                  $sformatf("RING_STATUS %0d/%0d after a reset that cut its reads", b, e));
+        if (b < present_slices)
+          ahb_check(addr_ring_status(b, e), 32'h8000_0000, 32'h8000_03FF,
+                    $sformatf("RING_STATUS %0d/%0d after a reset that cut its reads", b, e));
         ahb_check(addr_occupancy(b, e), 32'h0, 32'h3FF,
                   $sformatf("OCCUPANCY %0d/%0d after a reset that cut its reads", b, e));
       end
@@ -1836,10 +1971,14 @@ module hxc_tb;
   task automatic reset_behind_transfer(input int offset_ns, inout int refused);
     int first;
     int second;
+    int first_egress;
+    int second_egress;
     logic [31:0] value;
+    first_egress = present_slices - 3;
+    second_egress = present_slices - 2;
     ahb_idle_wait();
-    ahb_start(addr_credit_init(5), 1'b1, 32'd17, EXPECT_ANY, 3'b010, first);
-    ahb_start(addr_credit_init(6), 1'b1, 32'd19, EXPECT_ANY, 3'b010, second);
+    ahb_start(addr_credit_init(first_egress), 1'b1, 32'd17, EXPECT_ANY, 3'b010, first);
+    ahb_start(addr_credit_init(second_egress), 1'b1, 32'd19, EXPECT_ANY, 3'b010, second);
     do
       @(address_started);
     while (address_request.id != first);
@@ -1855,17 +1994,19 @@ module hxc_tb;
     wait_core_ready();
 
     // Check that no refused write was done after the reset
-    ahb_check(addr_credit_init(5), 32'h0, 32'h3F, $sformatf("CREDIT_INIT[5] after a reset %0d ns into the first write",
-                                                              offset_ns));
-    ahb_read(addr_credit_init(6), value);
+    ahb_check(addr_credit_init(first_egress), 32'h0, 32'h3F,
+              $sformatf("CREDIT_INIT[%0d] after a reset %0d ns into the first write", first_egress, offset_ns));
+    ahb_read(addr_credit_init(second_egress), value);
     if (ahb_resp_of(second) == RESP_ERROR ? value[5:0] != 6'd0 : !(value[5:0] inside {6'd0, 6'd19}))
-      fail($sformatf("CREDIT_INIT[6] after a reset %0d ns into the first write reads 0x%08h after %s", offset_ns,
-                     value, ahb_resp_of(second) == RESP_ERROR ? "ERROR" : "OKAY"));
+      fail($sformatf("CREDIT_INIT[%0d] after a reset %0d ns into the first write reads 0x%08h after %s",
+                     second_egress, offset_ns, value, ahb_resp_of(second) == RESP_ERROR ? "ERROR" : "OKAY"));
   endtask
 
   task automatic test_core_reset();
     logic [31:0] value;
     int refused;
+    int held;
+    int queued;
     watchdog_limit = 120000;
     power_up();
     credit_delay = 100;
@@ -1874,21 +2015,24 @@ module hxc_tb;
     plan_latin(32);
     load_latin(32);
     swap_and_enable();
-    set_cells(64, '1, 8'h7F);
+    // Offer each egress the same load as in the 8-slice build
+    set_cells(64 * SLICES * (present_slices - 1) / ((SLICES - 1) * present_slices), '1,
+              present_mask & ~(SLICES'(1) << (present_slices - 1)));
     delivery_bound_on = 1'b1;
     wait_frame(frame_of(cycle) + 3);
-    for (int b = 0; b < SLICES; b++)
+    for (int b = 0; b < present_slices; b++)
       ahb_check(addr_slice(b, DROP_FULL), 32'h0, 32'hFFFF, "DROP_FULL before the core reset");
 
-    // Hold egress 6's credits so that its rings hold cells when the reset comes
-    credit_hold[6] = 1'b1;
+    // Hold one egress's credits so that its rings hold cells when the reset comes
+    held = present_slices - 2;
+    credit_hold[held] = 1'b1;
     core_cycles(150);
     note("core reset under traffic");
     reset_with_poll(64);
-    credit_hold[6] = 1'b0;
+    credit_hold[held] = 1'b0;
     delivery_bound_on = 1'b0;
     wait_clear();
-    check_reset_values();
+    check_reset_values(held);
     for (int e = 0; e < SLICES; e++)
       while (credit_due[e].size() != 0)
         @(negedge clk_core);
@@ -1898,9 +2042,10 @@ module hxc_tb;
     note("cells queue with no credits");
     setup_rings(32);
     core_cycles(300);
-    ahb_read(addr_occupancy(2, 5), value);
+    queued = present_slices - 3;
+    ahb_read(addr_occupancy(2, queued), value);
     if (value[9:0] == 0)
-      fail("OCCUPANCY of ring 2/5 is zero with cells queued and no credits");
+      fail($sformatf("OCCUPANCY of ring 2/%0d is zero with cells queued and no credits", queued));
     setup_credits(32);
     set_cells(64);
     wait_frame0();
@@ -1925,10 +2070,18 @@ module hxc_tb;
     note("core resets that cut the cell reads of every diagonal");
     frame_control(ADDR_CTRL, 32'h0);
     wait_events();
-    for (int b = 0; b < SLICES; b++)
+    for (int b = 0; b < present_slices; b++)
       tdm_send_on[b] = 1'b0;
     setup_credits(0);
     credit_delay = 4;
+
+    // Disable the empty rings, which a smaller build then makes larger
+    if (present_slices < SLICES) begin
+      for (int b = 0; b < present_slices; b++)
+        for (int e = 0; e < present_slices; e++)
+          ahb_post(addr_ring_cfg(b, e), ring_cfg(32 * e, 32, 1'b0));
+      ahb_idle_wait();
+    end
     for (int diagonal = 0; diagonal < SLICES; diagonal++)
       reset_busy_rings(diagonal, 1 + 5 * diagonal);
 
@@ -1952,8 +2105,9 @@ module hxc_tb;
     check_rings_empty();
   endtask
 
-  // AHB reset in each cycle of a write and of a read, under traffic
-  task automatic ahb_reset_case(input bit write, input int step, input int length);
+  // AHB reset in each cycle of a write and of a read, under traffic. Writes
+  // go to slice 2, reads to the slice given by reader.
+  task automatic ahb_reset_case(input bit write, input int step, input int length, input int reader);
     logic [31:0] target;
     logic [31:0] follow;
     logic [31:0] old_value;
@@ -1961,10 +2115,12 @@ module hxc_tb;
     logic [31:0] value;
     int id;
     int next;
+    int slice;
     realtime start;
-    target = write ? addr_cm(2, 100 + step) : addr_cm(5, 50);
-    follow = write ? addr_cm(2, 150 + step) : addr_cm(5, 51);
-    old_value = cm[write ? 2 : 5][1 - active_mem][write ? 100 + step : 50];
+    slice = write ? 2 : reader;
+    target = write ? addr_cm(2, 100 + step) : addr_cm(reader, 50);
+    follow = write ? addr_cm(2, 150 + step) : addr_cm(reader, 51);
+    old_value = cm[slice][1 - active_mem][write ? 100 + step : 50];
     new_value = 32'h00C0_005A | 32'(step << 8);
     ahb_idle_wait();
     ahb_start(target, write, new_value, EXPECT_ANY, 3'b010, id);
@@ -1978,10 +2134,10 @@ module hxc_tb;
     #3.0;
     rst_ahb_n = 1'b1;
     ahb_wait(next);
-    if (!write && result_rdata[next % AHB_RESULTS] !== cm[5][1 - active_mem][51])
+    if (!write && result_rdata[next % AHB_RESULTS] !== cm[reader][1 - active_mem][51])
       fail($sformatf("first read after the AHB reset in cycle %0d returned 0x%08h", step,
                      result_rdata[next % AHB_RESULTS]));
-    ahb_check(follow, cm[write ? 2 : 5][1 - active_mem][write ? 150 + step : 51], '1,
+    ahb_check(follow, cm[slice][1 - active_mem][write ? 150 + step : 51], '1,
               $sformatf("register of the first transfer after the AHB reset in cycle %0d", step));
     ahb_read(target, value);
     if (write) begin
@@ -2001,8 +2157,10 @@ module hxc_tb;
     int id;
     int write_length;
     int read_length;
+    int reader;
     logic [31:0] value;
     watchdog_limit = 20000;
+    reader = present_or(5, 1);
     power_up();
     setup_rings(32);
     setup_credits(32);
@@ -2010,8 +2168,8 @@ module hxc_tb;
     load_latin(32);
     swap_and_enable();
     set_cells(96);
-    ahb_write(addr_cm(5, 50), 32'h0003_5050);
-    ahb_write(addr_cm(5, 51), 32'h0003_5151);
+    ahb_write(addr_cm(reader, 50), 32'h0003_5050);
+    ahb_write(addr_cm(reader, 51), 32'h0003_5151);
 
     ahb_start(addr_cm(2, 99), 1'b1, 32'h0000_0099, EXPECT_OKAY, 3'b010, id);
     ahb_wait(id);
@@ -2023,11 +2181,11 @@ module hxc_tb;
 
     for (int step = 0; step <= write_length; step++) begin
       note($sformatf("AHB reset in cycle %0d of a write", step));
-      ahb_reset_case(1'b1, step, write_length);
+      ahb_reset_case(1'b1, step, write_length, reader);
     end
     for (int step = 0; step <= read_length; step++) begin
       note($sformatf("AHB reset in cycle %0d of a read", step));
-      ahb_reset_case(1'b0, step, read_length);
+      ahb_reset_case(1'b0, step, read_length, reader);
     end
 
     note("reading back every written register");
@@ -2035,11 +2193,12 @@ module hxc_tb;
       ahb_check(addr_cm(2, 100 + step), cm[2][1 - active_mem][100 + step], '1, "CM entry");
       ahb_check(addr_cm(2, 150 + step), cm[2][1 - active_mem][150 + step], '1, "CM entry");
     end
-    ahb_check(addr_cm(5, 50), 32'h0003_5050, '1, "CM entry");
-    ahb_check(addr_cm(5, 51), 32'h0003_5151, '1, "CM entry");
+    ahb_check(addr_cm(reader, 50), 32'h0003_5050, '1, "CM entry");
+    ahb_check(addr_cm(reader, 51), 32'h0003_5151, '1, "CM entry");
     for (int e = 0; e < SLICES; e++) begin
-      ahb_check(addr_credit_init(e), 32'd32, 32'h3F, "CREDIT_INIT");
-      ahb_check(addr_ring_cfg(e, 3), ring_cfg(96, 32, 1'b1), '1, "RING_CFG");
+      ahb_check(addr_credit_init(e), e < present_slices ? 32'd32 : 32'd0, 32'h3F, "CREDIT_INIT");
+      if (e < present_slices)
+        ahb_check(addr_ring_cfg(e, 3), ring_cfg(96, 32, 1'b1), '1, "RING_CFG");
     end
     set_cells(0);
     drain_cells();
@@ -2049,9 +2208,9 @@ module hxc_tb;
   // Calendar A: slots 0 to 15 and 100 to 103; calendar B moves them
   function automatic logic [31:0] entry_a(int egress, int slot);
     if (slot < 16)
-      return cal_entry((slot + egress) % SLICES, (5 * slot + egress) % 128);
+      return cal_entry((slot + egress) % present_slices, (5 * slot + egress) % 128);
     if (slot >= 100 && slot < 104)
-      return cal_entry((slot + egress + 4) % SLICES, 64 + 8 * (slot - 100) + egress);
+      return cal_entry((slot + egress + 4) % present_slices, 64 + 8 * (slot - 100) + egress);
     return 32'h0;
   endfunction
 
@@ -2065,18 +2224,32 @@ module hxc_tb;
     return slot;
   endfunction
 
+  // Egresses of calendar B's special entries: the loser of bank 3 in slot 20
+  // against egress 2, a bad parity in slot 21 and bank 9 in slot 22
+  function automatic int conflict_egress();
+    return present_or(6, present_slices - 1);
+  endfunction
+
+  function automatic int parity_egress();
+    return present_or(7, present_slices - 2);
+  endfunction
+
+  function automatic int far_bank_egress();
+    return present_or(5, 1);
+  endfunction
+
   function automatic logic [31:0] entry_b(int egress, int slot);
     logic [31:0] bad;
     if (slot == 20 && egress == 2)
       return cal_entry(3, 10);
-    if (slot == 20 && egress == 6)
+    if (slot == 20 && egress == conflict_egress())
       return cal_entry(3, 11);
-    if (slot == 21 && egress == 7) begin
+    if (slot == 21 && egress == parity_egress()) begin
       bad = cal_entry(1, 12);
       bad[16] = ~bad[16];
       return bad;
     end
-    if (slot == 22 && egress == 5)
+    if (slot == 22 && egress == far_bank_egress())
       return cal_entry(9, 13);
     for (int from = 0; from < 104; from++)
       if ((from < 16 || from >= 100) && move_slot(from) == slot)
@@ -2085,7 +2258,7 @@ module hxc_tb;
   endfunction
 
   task automatic load_calendar(input bit second);
-    for (int e = 0; e < SLICES; e++)
+    for (int e = 0; e < present_slices; e++)
       for (int s = 0; s < 104; s++)
         if (second ? entry_b(e, s) != 0 || entry_a(e, s) != 0 : entry_a(e, s) != 0)
           ahb_post(addr_cm(e, s), second ? entry_b(e, s) : entry_a(e, s));
@@ -2097,7 +2270,7 @@ module hxc_tb;
     ahb_read(ADDR_STATUS, value);
     if (value[0] != tdm || value[1] != memory[0])
       fail($sformatf("STATUS=0x%08h, expected TDM %0d and calendar %0d", value, tdm, memory));
-    for (int b = 0; b < SLICES; b += 3) begin
+    for (int b = 0; b < present_slices; b += 3) begin
       ahb_read(addr_slice(b, SLICE_STATUS), value);
       if (value[1] != tdm || value[2] != memory[0])
         fail($sformatf("SLICE_STATUS[%0d]=0x%08h, expected TDM %0d and calendar %0d", b, value, tdm, memory));
@@ -2110,11 +2283,15 @@ module hxc_tb;
     int memory;
     int swap_frame;
     int id;
+    logic [SLICES-1:0] conflicts;
+    logic [SLICES-1:0] cal_errors;
     watchdog_limit = 28000;
+    conflicts = SLICES'(1) << conflict_egress();
+    cal_errors = (SLICES'(1) << parity_egress()) | (SLICES'(1) << far_bank_egress());
     power_up();
     setup_rings(32);
     setup_credits(32);
-    for (int b = 0; b < SLICES; b++) begin
+    for (int b = 0; b < present_slices; b++) begin
       for (int p = 0; p < 128; p++)
         tdm_plan[b][p] = p;
       tdm_send_on[b] = 1'b1;
@@ -2148,17 +2325,17 @@ module hxc_tb;
     wait_position(8);
     ahb_write(ADDR_SWAP, 32'h1);
     swap_frame = frame_events[0].frame;
-    ahb_start(addr_cm(3, 200), 1'b1, cal_entry(6, 40), EXPECT_OKAY, 3'b010, id);
+    ahb_start(addr_cm(3, 200), 1'b1, cal_entry(present_or(6, 2), 40), EXPECT_OKAY, 3'b010, id);
     ahb_wait(id);
     if (result_done[id % AHB_RESULTS] < t0_of(swap_frame) - 8)
       fail("connection-memory write done before the swap it waited for");
     memory = 1 - memory;
-    ahb_check(addr_cm(3, 200), cal_entry(6, 40), '1, "CM entry written behind the swap");
+    ahb_check(addr_cm(3, 200), cal_entry(present_or(6, 2), 40), '1, "CM entry written behind the swap");
     wait_frame(swap_frame + 1);
     wait_position(100);
     ahb_check(ADDR_CONFLICT, 32'(exp_conflict), 32'hFF, "CONFLICT");
     ahb_check(ADDR_CAL_ERROR, 32'(exp_cal_error), 32'hFF, "CAL_ERROR");
-    if (exp_conflict != 8'h40 || exp_cal_error != 8'hA0)
+    if (exp_conflict != conflicts || exp_cal_error != cal_errors)
       fail("bench: conflict and error entries not in calendar B");
     ahb_write(ADDR_CONFLICT, 32'hFF);
     ahb_write(ADDR_CAL_ERROR, 32'hFF);
@@ -2171,7 +2348,7 @@ module hxc_tb;
     check_status(1'b1, memory);
     wait_frame(swap_frame + 3);
     wait_position(100);
-    ahb_check(ADDR_CONFLICT, 32'h40, 32'hFF, "CONFLICT set again");
+    ahb_check(ADDR_CONFLICT, 32'(conflicts), 32'hFF, "CONFLICT set again");
 
     note("two swap requests in one frame");
     wait_position(8);
@@ -2209,63 +2386,96 @@ module hxc_tb;
     check_accounting();
   endtask
 
-  // Reprogram a ring that holds cells
+  // Rings that keep their cells while the others move. In a smaller build a
+  // ring number with an odd count of ones holds, so that a clear sent to a
+  // moving ring with one bit wrong lands on a held ring. The 8-slice build
+  // keeps rings 1, 4 and 7 so that its runs stay as recorded.
+  function automatic bit holds_cells(int egress);
+    if (present_slices == SLICES)
+      return egress % 3 == 1;
+    return ^3'(egress);
+  endfunction
+
+  function automatic string ring_list(logic [SLICES-1:0] rings);
+    string text;
+    int left;
+    text = "";
+    left = $countones(rings);
+    for (int e = 0; e < SLICES; e++)
+      if (rings[e]) begin
+        left--;
+        text = {text, $sformatf("%0d", e), left > 1 ? ", " : left == 1 ? " and " : ""};
+      end
+    return text;
+  endfunction
+
+  // Reprogram a ring that holds cells. Egress drained gets no credit until
+  // its rings are full, and its ring moves in the later steps.
   task automatic test_rings();
     logic [31:0] value;
+    logic [SLICES-1:0] held;
+    int drained;
+    int upper;
     watchdog_limit = 40000;
+    drained = present_or(5, 3);
     power_up();
-    for (int b = 0; b < SLICES; b++)
-      for (int e = 0; e < SLICES; e++)
+    for (int b = 0; b < present_slices; b++)
+      for (int e = 0; e < present_slices; e++)
         ahb_post(addr_ring_cfg(b, e), ring_cfg(8 * e, 8, 1'b1));
     for (int e = 0; e < SLICES; e++)
-      if (e != 5)
+      if (e != drained)
         ahb_post(addr_credit_init(e), 32'd32);
     ahb_idle_wait();
 
     // With no cell read in a slice, cells alternate halves until both are full
-    note("every ring x/5 of 8 rows takes 16 of 20 cells with no credit");
-    set_cells(256, '1, 8'b0010_0000);
-    for (int b = 0; b < SLICES; b++)
-      cell_budget[b][5] = 20;
+    note($sformatf("every ring x/%0d of 8 rows takes 16 of 20 cells with no credit", drained));
+    set_cells(256, '1, SLICES'(1) << drained);
+    for (int b = 0; b < present_slices; b++)
+      cell_budget[b][drained] = 20;
     core_cycles(200);
-    for (int b = 0; b < SLICES; b++) begin
-      ahb_check(addr_ring_status(b, 5), 32'd16, 32'h8000_03FF, $sformatf("RING_STATUS %0d/5 of a full ring", b));
-      ahb_check(addr_slice(b, DROP_FULL), 32'd4, 32'hFFFF, $sformatf("DROP_FULL[%0d] after filling ring 5", b));
+    for (int b = 0; b < present_slices; b++) begin
+      ahb_check(addr_ring_status(b, drained), 32'd16, 32'h8000_03FF,
+                $sformatf("RING_STATUS %0d/%0d of a full ring", b, drained));
+      ahb_check(addr_slice(b, DROP_FULL), 32'd4, 32'hFFFF, $sformatf("DROP_FULL[%0d] after filling ring %0d", b,
+                                                                     drained));
     end
-    ahb_check(addr_occupancy(3, 5), 32'd16, 32'h3FF, "OCCUPANCY of a full ring");
-    set_cells(24, 8'b1111_0111, 8'b1101_1111);
+    ahb_check(addr_occupancy(3, drained), 32'd16, 32'h3FF, "OCCUPANCY of a full ring");
+    set_cells(24, ~8'b0000_1000, ~(SLICES'(1) << drained));
 
-    note("base write to the busy ring 3/5");
-    ahb_write(addr_ring_cfg(3, 5), ring_cfg(100, 4, 1'b1), EXPECT_ERROR);
-    ahb_check(addr_ring_cfg(3, 5), ring_cfg(40, 8, 1'b1), 32'h8001_FFFF, "RING_CFG after a refused write");
-    ring_quiet[3][5] = 1'b1;
-    ahb_write(addr_ring_cfg(3, 5), ring_cfg(40, 8, 1'b0));
-    ring_quiet[3][5] = 1'b0;
-    ahb_write(addr_ring_cfg(3, 5), ring_cfg(100, 4, 1'b0), EXPECT_ERROR);
-    ahb_check(addr_ring_cfg(3, 5), ring_cfg(40, 8, 1'b0), 32'h8001_FFFF, "RING_CFG of the disabled ring");
+    note($sformatf("base write to the busy ring 3/%0d", drained));
+    ahb_write(addr_ring_cfg(3, drained), ring_cfg(100, 4, 1'b1), EXPECT_ERROR);
+    ahb_check(addr_ring_cfg(3, drained), ring_cfg(8 * drained, 8, 1'b1), 32'h8001_FFFF,
+              "RING_CFG after a refused write");
+    ring_quiet[3][drained] = 1'b1;
+    ahb_write(addr_ring_cfg(3, drained), ring_cfg(8 * drained, 8, 1'b0));
+    ring_quiet[3][drained] = 1'b0;
+    ahb_write(addr_ring_cfg(3, drained), ring_cfg(100, 4, 1'b0), EXPECT_ERROR);
+    ahb_check(addr_ring_cfg(3, drained), ring_cfg(8 * drained, 8, 1'b0), 32'h8001_FFFF,
+              "RING_CFG of the disabled ring");
 
     note("cells for the disabled ring");
-    cell_mask[3] = 8'b0010_0000;
-    cell_budget[3][5] = 2;
+    cell_mask[3] = SLICES'(1) << drained;
+    cell_budget[3][drained] = 2;
     cell_rate[3] = 256;
     core_cycles(40);
     ahb_check(addr_slice(3, DROP_DISABLED), 32'd2, 32'hFFFF, "DROP_DISABLED");
-    ahb_check(addr_ring_status(3, 5), 32'd16, 32'h8000_03FF, "RING_STATUS of the disabled ring");
+    ahb_check(addr_ring_status(3, drained), 32'd16, 32'h8000_03FF, "RING_STATUS of the disabled ring");
 
     note("credits drain the disabled ring");
-    ahb_write(addr_credit_init(5), 32'd32);
+    ahb_write(addr_credit_init(drained), 32'd32);
     core_cycles(400);
-    if (delivered_to(5) != 128)
-      fail($sformatf("egress 5 delivered %0d of the 128 cells in its rings", delivered_to(5)));
-    ahb_check(addr_ring_status(3, 5), 32'h8000_0000, 32'h8000_03FF, "RING_STATUS after draining");
-    ahb_check(addr_occupancy(3, 5), 32'h0, 32'h3FF, "OCCUPANCY after draining");
+    if (delivered_to(drained) != 16 * present_slices)
+      fail($sformatf("egress %0d delivered %0d of the %0d cells in its rings", drained, delivered_to(drained),
+                     16 * present_slices));
+    ahb_check(addr_ring_status(3, drained), 32'h8000_0000, 32'h8000_03FF, "RING_STATUS after draining");
+    ahb_check(addr_occupancy(3, drained), 32'h0, 32'h3FF, "OCCUPANCY after draining");
 
     note("resize the drained ring");
-    ahb_write(addr_ring_cfg(3, 5), ring_cfg(200, 60, 1'b0), EXPECT_ERROR);
-    ahb_write(addr_ring_cfg(3, 5), ring_cfg(100, 4, 1'b0));
-    ahb_check(addr_ring_cfg(3, 5), ring_cfg(100, 4, 1'b0), 32'h8001_FFFF, "RING_CFG after resizing");
-    ahb_check(addr_occupancy(3, 5), 32'h0, 32'h3FF, "OCCUPANCY after resizing");
-    ahb_write(addr_ring_cfg(3, 5), ring_cfg(100, 4, 1'b1));
+    ahb_write(addr_ring_cfg(3, drained), ring_cfg(200, 60, 1'b0), EXPECT_ERROR);
+    ahb_write(addr_ring_cfg(3, drained), ring_cfg(100, 4, 1'b0));
+    ahb_check(addr_ring_cfg(3, drained), ring_cfg(100, 4, 1'b0), 32'h8001_FFFF, "RING_CFG after resizing");
+    ahb_check(addr_occupancy(3, drained), 32'h0, 32'h3FF, "OCCUPANCY after resizing");
+    ahb_write(addr_ring_cfg(3, drained), ring_cfg(100, 4, 1'b1));
 
     note("traffic through the resized ring");
     set_cells(96);
@@ -2277,47 +2487,61 @@ module hxc_tb;
 
     // Rings 1, 4 and 7 hold cells while rings 0, 3, 5 and 6 move: a clear that
     // reaches a ring number with one bit wrong always lands on a held ring
-    note("rings 0, 3, 5 and 6 of every slice move while rings 1, 4 and 7 hold cells");
-    for (int e = 1; e < SLICES; e += 3)
-      ahb_post(addr_credit_init(e), 32'd0);
+    held = '0;
+    for (int e = 0; e < present_slices; e++)
+      held[e] = holds_cells(e);
+    if (present_slices == SLICES)
+      note("rings 0, 3, 5 and 6 of every slice move while rings 1, 4 and 7 hold cells");
+    else
+      note($sformatf("rings %s of every slice move while rings %s hold cells", ring_list(present_mask & ~held),
+                     ring_list(held)));
+    for (int e = 0; e < present_slices; e++)
+      if (held[e])
+        ahb_post(addr_credit_init(e), 32'd0);
     ahb_idle_wait();
-    set_cells(256, '1, 8'b1001_0010);
-    for (int b = 0; b < SLICES; b++)
-      for (int e = 1; e < SLICES; e += 3)
-        cell_budget[b][e] = 3;
+    set_cells(256, '1, held);
+    for (int b = 0; b < present_slices; b++)
+      for (int e = 0; e < present_slices; e++)
+        if (held[e])
+          cell_budget[b][e] = 3;
     core_cycles(60);
-    for (int b = 0; b < SLICES; b++)
-      for (int e = 0; e < SLICES; e++)
-        if (e % 3 != 1)
-          ahb_post(addr_ring_cfg(b, e), (b == 3 && e == 5) ? ring_cfg(100, 4, 1'b0) : ring_cfg(8 * e, 8, 1'b0));
+    for (int b = 0; b < present_slices; b++)
+      for (int e = 0; e < present_slices; e++)
+        if (!held[e])
+          ahb_post(addr_ring_cfg(b, e), (b == 3 && e == drained) ? ring_cfg(100, 4, 1'b0) : ring_cfg(8 * e, 8, 1'b0));
     ahb_idle_wait();
-    for (int b = 0; b < SLICES; b++)
-      for (int e = 0; e < SLICES; e++)
-        if (e % 3 != 1)
+    for (int b = 0; b < present_slices; b++)
+      for (int e = 0; e < present_slices; e++)
+        if (!held[e])
           ahb_post(addr_ring_cfg(b, e), ring_cfg(64 + 8 * e, 8, 1'b1));
     ahb_idle_wait();
-    for (int b = 0; b < SLICES; b++)
-      for (int e = 1; e < SLICES; e += 3)
-        ahb_check(addr_occupancy(b, e), 32'd3, 32'h3FF, $sformatf("OCCUPANCY %0d/%0d after its neighbours moved", b, e));
-    for (int e = 1; e < SLICES; e += 3)
-      ahb_post(addr_credit_init(e), 32'd32);
+    for (int b = 0; b < present_slices; b++)
+      for (int e = 0; e < present_slices; e++)
+        if (held[e])
+          ahb_check(addr_occupancy(b, e), 32'd3, 32'h3FF, $sformatf("OCCUPANCY %0d/%0d after its neighbours moved", b,
+                                                                    e));
+    for (int e = 0; e < present_slices; e++)
+      if (held[e])
+        ahb_post(addr_credit_init(e), 32'd32);
     ahb_idle_wait();
     set_cells(0);
     drain_cells();
     check_accounting();
 
-    note("rings of slices 4 to 7 disabled, moved and enabled while their cells arrive");
+    upper = present_slices / 2;
+    note($sformatf("rings of slices %0d to %0d disabled, moved and enabled while their cells arrive", upper,
+                   present_slices - 1));
     set_cells(128);
-    for (int b = 4; b < SLICES; b++)
-      for (int e = 0; e < SLICES; e++)
-        ahb_post(addr_ring_cfg(b, e), ring_cfg((e % 3 == 1) ? 8 * e : 64 + 8 * e, 8, 1'b0));
+    for (int b = upper; b < present_slices; b++)
+      for (int e = 0; e < present_slices; e++)
+        ahb_post(addr_ring_cfg(b, e), ring_cfg(held[e] ? 8 * e : 64 + 8 * e, 8, 1'b0));
     ahb_idle_wait();
     core_cycles(300);
-    for (int b = 4; b < SLICES; b++)
-      for (int e = 0; e < SLICES; e++)
+    for (int b = upper; b < present_slices; b++)
+      for (int e = 0; e < present_slices; e++)
         ahb_check(addr_ring_status(b, e), 32'h8000_0000, 32'h8000_03FF, "RING_STATUS of a disabled ring");
-    for (int b = 4; b < SLICES; b++)
-      for (int e = 0; e < SLICES; e++)
+    for (int b = upper; b < present_slices; b++)
+      for (int e = 0; e < present_slices; e++)
         ahb_post(addr_ring_cfg(b, e), ring_cfg(128 + 8 * e, 8, 1'b1));
     ahb_idle_wait();
     core_cycles(800);
@@ -2327,46 +2551,52 @@ module hxc_tb;
     check_rings_empty();
   endtask
 
-  // Single cells and single credits
+  // Single cells and single credits, on egress single with one credit
   task automatic test_credits();
-    watchdog_limit = 14000;
+    int single;
+    int second;
+    watchdog_limit = present_slices == SLICES ? 14000 : 40000;
+    single = present_or(4, present_slices - 1);
+    second = present_or(6, present_slices - 1);
     power_up();
+    check_absent_registers("after core reset", 1'b0);
     credit_delay = 8;
     setup_rings(8);
     for (int e = 0; e < SLICES; e++)
-      ahb_post(addr_credit_init(e), e == 4 ? 32'd1 : 32'd32);
+      ahb_post(addr_credit_init(e), e == single ? 32'd1 : 32'd32);
     ahb_idle_wait();
-    ahb_check(addr_credit(4), 32'd1, 32'h3F, "CREDIT[4] after CREDIT_INIT");
+    ahb_check(addr_credit(single), 32'd1, 32'h3F, $sformatf("CREDIT[%0d] after CREDIT_INIT", single));
+    check_absent_registers("after CREDIT_INIT writes", 1'b1);
 
     note("two banks, one credit");
-    credit_hold[4] = 1'b1;
+    credit_hold[single] = 1'b1;
     set_cells(0);
-    cell_mask[2] = 8'b0001_0000;
-    cell_mask[6] = 8'b0001_0000;
-    cell_budget[2][4] = 1;
-    cell_budget[6][4] = 1;
+    cell_mask[2] = SLICES'(1) << single;
+    cell_mask[second] = SLICES'(1) << single;
+    cell_budget[2][single] = 1;
+    cell_budget[second][single] = 1;
     cell_rate[2] = 256;
-    cell_rate[6] = 256;
+    cell_rate[second] = 256;
     core_cycles(300);
-    if (delivered_to(4) != 1)
-      fail($sformatf("egress 4 sent %0d cells on one credit", delivered_to(4)));
-    ahb_check(addr_credit(4), 32'd0, 32'h3F, "CREDIT[4] with its credit spent");
-    credit_hold[4] = 1'b0;
+    if (delivered_to(single) != 1)
+      fail($sformatf("egress %0d sent %0d cells on one credit", single, delivered_to(single)));
+    ahb_check(addr_credit(single), 32'd0, 32'h3F, $sformatf("CREDIT[%0d] with its credit spent", single));
+    credit_hold[single] = 1'b0;
     core_cycles(200);
-    if (delivered_to(4) != 2)
-      fail($sformatf("egress 4 sent %0d of 2 cells", delivered_to(4)));
-    ahb_check(addr_credit(4), 32'd1, 32'h3F, "CREDIT[4] after the credits returned");
+    if (delivered_to(single) != 2)
+      fail($sformatf("egress %0d sent %0d of 2 cells", single, delivered_to(single)));
+    ahb_check(addr_credit(single), 32'd1, 32'h3F, $sformatf("CREDIT[%0d] after the credits returned", single));
 
     note("bursts on one credit");
     set_cells(0);
-    for (int b = 0; b < SLICES; b++) begin
-      cell_mask[b] = 8'b0001_0000;
-      cell_budget[b][4] = 3;
+    for (int b = 0; b < present_slices; b++) begin
+      cell_mask[b] = SLICES'(1) << single;
+      cell_budget[b][single] = 3;
       cell_rate[b] = 256;
     end
     core_cycles(800);
-    if (delivered_to(4) != 26)
-      fail($sformatf("egress 4 delivered %0d of 26 cells", delivered_to(4)));
+    if (delivered_to(single) != 2 + 3 * present_slices)
+      fail($sformatf("egress %0d delivered %0d of %0d cells", single, delivered_to(single), 2 + 3 * present_slices));
 
     note("single cells through an idle ring");
     set_cells(0);
@@ -2403,13 +2633,20 @@ module hxc_tb;
     ahb_write(addr_credit_init(2), 32'd2);
     credit_delay = 3;
     set_cells(40);
-    core_cycles(1500);
+    fork
+      core_cycles(1500);
+      begin
+        core_cycles(200);
+        check_absent_registers("while cells flow", 1'b1);
+      end
+    join
     set_cells(0);
     drain_cells();
     ahb_check(addr_credit_init(2), 32'd2, 32'h3F, "CREDIT_INIT[2]");
     for (int e = 0; e < SLICES; e++)
       ahb_check(addr_credit(e), 32'(credit_ceiling[e]), 32'h3F, $sformatf("CREDIT[%0d] when idle", e));
     check_accounting();
+    check_absent_registers("after the cells", 1'b1);
   endtask
 
   // Arm one error in a source slice and send the word that takes it
@@ -2439,7 +2676,7 @@ module hxc_tb;
   endtask
 
   task automatic check_ecc_counters();
-    for (int e = 0; e < SLICES; e++) begin
+    for (int e = 0; e < present_slices; e++) begin
       ahb_check(addr_slice(e, ECC_CORRECTED), 32'(exp_corrected[e]), 32'hFFFF, $sformatf("ECC_CORRECTED[%0d]", e));
       ahb_check(addr_slice(e, ECC_UNCORRECT), 32'(exp_uncorrect[e]), 32'hFFFF, $sformatf("ECC_UNCORRECT[%0d]", e));
     end
@@ -2447,30 +2684,32 @@ module hxc_tb;
 
   task automatic test_ecc();
     longint delivered_before;
+    int bank;
     watchdog_limit = 24000;
+    bank = present_or(5, present_slices - 1);
     power_up();
     setup_rings(8);
     setup_credits(32);
-    ahb_write(addr_cm(1, 10), cal_entry(5, 10));
+    ahb_write(addr_cm(1, 10), cal_entry(bank, 10));
     swap_and_enable();
-    note("single and double errors on the TDM word of bank 5 slot 10");
-    inject(5, 1, 0, 5, 1'b0, 1'b0, 1);
-    inject(5, 1, 2, 70, 1'b0, 1'b0, 3);
-    inject(5, 1, 1, 20, 1'b1, 1'b0, 4);
-    inject(5, 1, 3, 63, 1'b1, 1'b0, 6);
+    note($sformatf("single and double errors on the TDM word of bank %0d slot 10", bank));
+    inject(bank, 1, 0, 5, 1'b0, 1'b0, 1);
+    inject(bank, 1, 2, 70, 1'b0, 1'b0, 3);
+    inject(bank, 1, 1, 20, 1'b1, 1'b0, 4);
+    inject(bank, 1, 3, 63, 1'b1, 1'b0, 6);
     check_ecc_counters();
 
     note("errors in cells of every lane at every egress");
-    for (int e = 0; e < SLICES; e++) begin
+    for (int e = 0; e < present_slices; e++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        inject((e + lane + 1) % SLICES, e, lane, 64 + (e + 2 * lane) % 8, 1'b0, 1'b1, 0);
-        inject((e + 2 * lane + 3) % SLICES, e, lane, (13 * e + 17 * lane) % 64, 1'b0, 1'b1, 0);
+        inject((e + lane + 1) % present_slices, e, lane, 64 + (e + 2 * lane) % 8, 1'b0, 1'b1, 0);
+        inject((e + 2 * lane + 3) % present_slices, e, lane, (13 * e + 17 * lane) % 64, 1'b0, 1'b1, 0);
       end
-      inject((e + 5) % SLICES, e, e % 4, 71 - e, 1'b1, 1'b1, 0);
+      inject((e + 5) % present_slices, e, e % 4, 71 - e, 1'b1, 1'b1, 0);
     end
-    inject(5, 2, 3, 63, 1'b0, 1'b1, 0);
-    inject(5, 2, 2, 71, 1'b1, 1'b1, 0);
-    inject(5, 2, 0, 64, 1'b1, 1'b1, 0);
+    inject(bank, 2, 3, 63, 1'b0, 1'b1, 0);
+    inject(bank, 2, 2, 71, 1'b1, 1'b1, 0);
+    inject(bank, 2, 0, 64, 1'b1, 1'b1, 0);
     check_ecc_counters();
 
     note("counters clear on write");
@@ -2482,12 +2721,12 @@ module hxc_tb;
     exp_uncorrect[2] = 0;
 
     note("bit position beyond the codeword");
-    delivered_before = delivered[5][2];
-    ahb_write(addr_slice(5, ECC_INJECT), 32'(100 << 4) | 32'h3);
-    forced[5].push_back('{cycle + 4, cell_word(5, 2, sent_seq[5][2], epoch)});
-    while (delivered[5][2] == delivered_before)
+    delivered_before = delivered[bank][2];
+    ahb_write(addr_slice(bank, ECC_INJECT), 32'(100 << 4) | 32'h3);
+    forced[bank].push_back('{cycle + 4, cell_word(bank, 2, sent_seq[bank][2], epoch)});
+    while (delivered[bank][2] == delivered_before)
       @(negedge clk_core);
-    ahb_check(addr_slice(5, ECC_INJECT), 32'h0, 32'h1, "ECC_INJECT after a word with no bit to flip");
+    ahb_check(addr_slice(bank, ECC_INJECT), 32'h0, 32'h1, "ECC_INJECT after a word with no bit to flip");
     ahb_check(addr_slice(2, ECC_CORRECTED), 32'(exp_corrected[2]), 32'hFFFF,
               "ECC_CORRECTED after a word with no bit to flip");
     ahb_check(addr_slice(2, ECC_UNCORRECT), 32'(exp_uncorrect[2]), 32'hFFFF,
@@ -2500,22 +2739,33 @@ module hxc_tb;
     check_accounting();
   endtask
 
-  // Saturated cells with every slot free, small rings
+  // Saturated cells with every slot free, small rings. The ring of slice 0
+  // for the last egress stays disabled. In a smaller build the rings of the
+  // absent egresses are set up and enabled as well, and the cells sent to
+  // them must still count as cells for a missing egress.
   task automatic test_collide();
     int base;
     int size;
+    logic [31:0] setting [SLICES][SLICES];
     watchdog_limit = 14000;
     power_up();
     credit_delay = 4;
-    for (int b = 0; b < SLICES; b++) begin
+    for (int b = 0; b < present_slices; b++) begin
       base = 0;
       for (int e = 0; e < SLICES; e++) begin
         size = (e % 2 == 0) ? 2 : 12;
-        ahb_post(addr_ring_cfg(b, e), ring_cfg(base, size, !(b == 0 && e == 7)));
+        setting[b][e] = ring_cfg(base, size, !(b == 0 && e == present_slices - 1));
+        ahb_post(addr_ring_cfg(b, e), setting[b][e]);
         base += size;
       end
     end
     ahb_idle_wait();
+    if (present_slices < SLICES) begin
+      note("rings of the absent egresses enabled");
+      for (int b = 0; b < present_slices; b++)
+        for (int e = present_slices; e < SLICES; e++)
+          ahb_check(addr_ring_cfg(b, e), setting[b][e], '1, $sformatf("RING_CFG %0d/%0d of an absent egress", b, e));
+    end
     setup_credits(32);
     note("cells in every cycle from every ingress");
     set_cells(256);
@@ -2525,30 +2775,43 @@ module hxc_tb;
     measure_to = cycle + 1636;
     core_cycles(1640);
     note($sformatf("%0d cells left the egresses in %0d cycles", measure_cells, measure_to - measure_from));
-    if (measure_cells < (measure_to - measure_from) * 6)
-      fail("egresses below 6 cells a cycle with every slot free");
+    if (measure_cells < (measure_to - measure_from) * 6 * present_slices / SLICES)
+      fail($sformatf("egresses below %0d cells a cycle with every slot free", 6 * present_slices / SLICES));
     set_cells(0);
     drain_cells();
     check_accounting();
+    check_bad_egresses();
     check_rings_empty();
+  endtask
+
+  // Every egress number from the first absent one to 15 must have been drawn
+  task automatic check_bad_egresses();
+    if (present_slices == SLICES)
+      return;
+    for (int e = present_slices; e < 2 * SLICES; e++)
+      if (!bad_egress_sent[e])
+        fail($sformatf("bench: no cell for egress %0d was sent", e));
+    note($sformatf("cells for egresses %0d to 15 sent and counted in DROP_EGRESS", present_slices));
   endtask
 
   // Egress slot 0 from source slot 255 and slot 255 from source slot 0
   task automatic test_page_edge();
     int frame;
+    int early;
+    int rewritten;
     watchdog_limit = 12000;
     power_up();
     setup_rings(32);
     setup_credits(32);
-    for (int e = 0; e < SLICES; e++) begin
-      ahb_post(addr_cm(e, 0), cal_entry((e + 1) % SLICES, 255));
-      ahb_post(addr_cm(e, 255), cal_entry((e + 2) % SLICES, 0));
-      ahb_post(addr_cm(e, 1), cal_entry((e + 3) % SLICES, 1));
-      ahb_post(addr_cm(e, 2), cal_entry((e + 4) % SLICES, 2));
-      ahb_post(addr_cm(e, 128), cal_entry((e + 5) % SLICES, 128));
+    for (int e = 0; e < present_slices; e++) begin
+      ahb_post(addr_cm(e, 0), cal_entry((e + 1) % present_slices, 255));
+      ahb_post(addr_cm(e, 255), cal_entry((e + 2) % present_slices, 0));
+      ahb_post(addr_cm(e, 1), cal_entry((e + 3) % present_slices, 1));
+      ahb_post(addr_cm(e, 2), cal_entry((e + 4) % present_slices, 2));
+      ahb_post(addr_cm(e, 128), cal_entry((e + 5) % present_slices, 128));
     end
     ahb_idle_wait();
-    for (int b = 0; b < SLICES; b++) begin
+    for (int b = 0; b < present_slices; b++) begin
       tdm_plan[b][255] = 255;
       tdm_plan[b][0] = 0;
       tdm_plan[b][128] = 128;
@@ -2561,19 +2824,21 @@ module hxc_tb;
     note("late word in the first cycle of a frame, early word in the last");
     wait_position(100);
     frame = frame_of(cycle) + 1;
+    early = 4 % present_slices;
+    rewritten = 5 % present_slices;
     forced[3].push_back('{t0_of(frame), tdm_word(3, 0, frame - 1, frame_parity(frame - 1), epoch, 2)});
-    forced[4].push_back('{t0_of(frame) + 255, tdm_word(4, 255, frame + 1, frame_parity(frame + 1), epoch, 2)});
-    forced[5].push_back('{t0_of(frame) + 200, tdm_word(5, 128, frame, frame_parity(frame), epoch, 3)});
-    forced[5].push_back('{t0_of(frame) + 201, tdm_word(5, 1, frame, frame_parity(frame), epoch, 3)});
+    forced[early].push_back('{t0_of(frame) + 255, tdm_word(early, 255, frame + 1, frame_parity(frame + 1), epoch, 2)});
+    forced[rewritten].push_back('{t0_of(frame) + 200, tdm_word(rewritten, 128, frame, frame_parity(frame), epoch, 3)});
+    forced[rewritten].push_back('{t0_of(frame) + 201, tdm_word(rewritten, 1, frame, frame_parity(frame), epoch, 3)});
     forced[2].push_back('{t0_of(frame) + 1, tdm_word(2, 2, frame + 1, frame_parity(frame + 1), epoch, 3)});
     wait_frame(frame + 2);
 
-    note("framer of slice 6 one frame out of step");
+    note($sformatf("framer of slice %0d one frame out of step", 6 % present_slices));
     wait_position(100);
-    tdm_parity_flip[6] = 1'b1;
+    tdm_parity_flip[6 % present_slices] = 1'b1;
     wait_frame(frame_of(cycle) + 1);
     wait_position(100);
-    tdm_parity_flip[6] = 1'b0;
+    tdm_parity_flip[6 % present_slices] = 1'b0;
     wait_frame(frame_of(cycle) + 2);
     set_cells(0);
     drain_cells();
@@ -2586,7 +2851,10 @@ module hxc_tb;
     logic [31:0] value;
     int ids [$];
     int id;
-    watchdog_limit = 10000;
+    int last;
+    int offsets [$];
+    watchdog_limit = present_slices == SLICES ? 10000 : 20000;
+    last = present_slices - 1;
     power_up();
     ahb_check(ADDR_AHB_STATUS, 32'h1, 32'h1, "AHB_STATUS");
     holes = '{32'h0000_0008, 32'h0000_000C, 32'h0000_0100, 32'h0000_0FFC, 32'h0000_1014, 32'h0000_1018,
@@ -2595,12 +2863,29 @@ module hxc_tb;
               32'h0001_003C, 32'h0001_0080, 32'h0001_03FC, 32'h0001_0800, 32'h0001_0FFC, 32'h0001_7004,
               32'h0001_7800, 32'h0001_8000, 32'h0001_8008, 32'h0001_8400, 32'h0001_F000, 32'h0001_F7FC,
               32'h0002_0000, 32'h0002_0400, 32'h0010_1000, 32'h8000_0000, 32'hFFFF_FFFC};
+
+    // Registers and connection memories of the absent slices
+    offsets = '{'h000, 'h008, 'h010, 'h014, 'h018, 'h01C, 'h020, 'h024, 'h040, 'h05C, 'h060, 'h07C, 'h400, 'h404,
+                'h600, 'h7FC};
+    for (int b = present_slices; b < SLICES; b++)
+      foreach (offsets[i])
+        holes.push_back(addr_slice(b, offsets[i]));
     note($sformatf("%0d unmapped addresses", holes.size()));
     foreach (holes[i]) begin
       ahb_start(holes[i], 1'b0, 32'h0, EXPECT_ERROR_AT_ONCE, 3'b010, id);
       ahb_start(holes[i], 1'b1, 32'hFFFF_FFFF, EXPECT_ERROR_AT_ONCE, 3'b010, id);
     end
     ahb_idle_wait();
+
+    // Check that no refused write reached a present slice
+    if (present_slices < SLICES) begin
+      note($sformatf("windows of slices %0d to 7 unmapped; present slices unchanged", present_slices));
+      for (int b = 0; b < present_slices; b++)
+        foreach (offsets[i])
+          if (offsets[i] == 'h008 || offsets[i] == 'h040 || offsets[i] == 'h05C || offsets[i] >= 'h400)
+            ahb_check(addr_slice(b, offsets[i]), 32'h0, '1, $sformatf("slice %0d register 0x%03h after writes to absent slices",
+                                                                     b, offsets[i]));
+    end
 
     note("illegal sizes and alignment");
     ahb_start(ADDR_CTRL, 1'b0, 32'h0, EXPECT_ERROR_AT_ONCE, 3'b000, id);
@@ -2614,52 +2899,59 @@ module hxc_tb;
     ahb_check(addr_cm(2, 7), 32'h0, '1, "CM entry after refused writes");
 
     note("mapped transfers back to back with refused ones");
-    ahb_start(addr_cm(6, 255), 1'b1, 32'hFFFF_FFFF, EXPECT_OKAY, 3'b010, id);
+    ahb_start(addr_cm(present_or(6, last), 255), 1'b1, 32'hFFFF_FFFF, EXPECT_OKAY, 3'b010, id);
     ahb_start(32'h0001_8400, 1'b1, 32'h1, EXPECT_ERROR_AT_ONCE, 3'b010, id);
-    ahb_start(addr_cm(6, 0), 1'b1, 32'h1234_5678, EXPECT_OKAY, 3'b010, id);
+    ahb_start(addr_cm(present_or(6, last), 0), 1'b1, 32'h1234_5678, EXPECT_OKAY, 3'b010, id);
     ahb_start(32'h0000_1014, 1'b0, 32'h0, EXPECT_ERROR_AT_ONCE, 3'b010, id);
-    ahb_start(addr_cm(6, 255), 1'b0, 32'h0, EXPECT_OKAY, 3'b010, id);
+    ahb_start(addr_cm(present_or(6, last), 255), 1'b0, 32'h0, EXPECT_OKAY, 3'b010, id);
     ahb_wait(id);
     if (result_rdata[id % AHB_RESULTS] !== 32'hFFFF_FFFF)
       fail($sformatf("CM entry read back 0x%08h", result_rdata[id % AHB_RESULTS]));
-    ahb_check(addr_cm(6, 0), 32'h1234_5678, '1, "CM entry");
+    ahb_check(addr_cm(present_or(6, last), 0), 32'h1234_5678, '1, "CM entry");
 
     note("read-only registers ignore writes");
     ahb_write(ADDR_AHB_STATUS, 32'h0);
     ahb_write(ADDR_AHB_ID, 32'h0);
     ahb_write(ADDR_STATUS, 32'h3);
     ahb_write(addr_credit(0), 32'h3F);
-    ahb_write(addr_occupancy(7, 7), 32'h3FF);
+    ahb_write(addr_occupancy(last, last), 32'h3FF);
     ahb_write(addr_slice(0, SLICE_STATUS), 32'h0);
-    ahb_write(addr_ring_status(7, 0), 32'h0);
+    ahb_write(addr_ring_status(last, 0), 32'h0);
     ahb_check(ADDR_AHB_STATUS, 32'h1, 32'h1, "AHB_STATUS after a write");
-    ahb_check(ADDR_AHB_ID, AHB_ID_VALUE, '1, "AHB_ID after a write");
+    ahb_check(ADDR_AHB_ID, ahb_id_value(present_slices), '1, "AHB_ID after a write");
     ahb_check(ADDR_STATUS, 32'h0, 32'h3 & ~32'h2, "STATUS after a write");
     ahb_check(addr_credit(0), 32'h0, 32'h3F, "CREDIT after a write");
-    ahb_check(addr_occupancy(7, 7), 32'h0, 32'h3FF, "OCCUPANCY after a write");
+    ahb_check(addr_occupancy(last, last), 32'h0, 32'h3FF, "OCCUPANCY after a write");
     ahb_check(addr_slice(0, SLICE_STATUS), 32'h1, 32'h3, "SLICE_STATUS after a write");
-    ahb_check(addr_ring_status(7, 0), 32'h8000_0000, 32'h8000_03FF, "RING_STATUS after a write");
+    ahb_check(addr_ring_status(last, 0), 32'h8000_0000, 32'h8000_03FF, "RING_STATUS after a write");
 
     note("read-write registers");
     ahb_write(addr_credit_init(3), 32'hFFFF_FFFF);
     ahb_check(addr_credit_init(3), 32'h3F, 32'h3F, "CREDIT_INIT");
     ahb_write(addr_ring_cfg(1, 2), ring_cfg(10, 5, 1'b0));
     ahb_check(addr_ring_cfg(1, 2), ring_cfg(10, 5, 1'b0), 32'h8001_FFFF, "RING_CFG");
-    ahb_write(addr_ring_cfg(7, 7), ring_cfg(0, 256, 1'b0));
-    ahb_check(addr_ring_cfg(7, 7), ring_cfg(0, 256, 1'b0), 32'h8001_FFFF, "RING_CFG of 256 rows");
-    ahb_write(addr_ring_cfg(7, 6), ring_cfg(1, 256, 1'b0), EXPECT_ERROR);
-    for (int b = 0; b < SLICES; b++) begin
-      ahb_write(addr_ring_cfg(b, (b + 3) % SLICES), ring_cfg(200, 57, 1'b0), EXPECT_ERROR);
-      ahb_check(addr_ring_cfg(b, (b + 3) % SLICES), 32'h0, '1, "RING_CFG after a refused write");
+    ahb_write(addr_ring_cfg(last, last), ring_cfg(0, 256, 1'b0));
+    ahb_check(addr_ring_cfg(last, last), ring_cfg(0, 256, 1'b0), 32'h8001_FFFF, "RING_CFG of 256 rows");
+    ahb_write(addr_ring_cfg(last, last - 1), ring_cfg(1, 256, 1'b0), EXPECT_ERROR);
+    for (int b = 0; b < present_slices; b++) begin
+      ahb_write(addr_ring_cfg(b, (b + 3) % present_slices), ring_cfg(200, 57, 1'b0), EXPECT_ERROR);
+      ahb_check(addr_ring_cfg(b, (b + 3) % present_slices), 32'h0, '1, "RING_CFG after a refused write");
     end
     ahb_write(addr_slice(0, ECC_INJECT), 32'h7FE);
     ahb_check(addr_slice(0, ECC_INJECT), 32'h7FE, 32'h7FF, "ECC_INJECT");
     ahb_write(addr_slice(0, ECC_INJECT), 32'h0);
-    for (int b = 0; b < SLICES; b++)
+    for (int b = 0; b < present_slices; b++)
       ahb_check(addr_slice(b, DROP_LATE), 32'h0, 32'hFFFF, "DROP_LATE");
-    ahb_write(ADDR_CTRL, 32'h0);
+
+    // A CTRL write must stay clear of a frame marker. A smaller build waits
+    // for the start of a frame, and the 8-slice build keeps its recorded timing.
+    if (present_slices == SLICES)
+      ahb_write(ADDR_CTRL, 32'h0);
+    else
+      frame_control(ADDR_CTRL, 32'h0);
     ahb_check(ADDR_CTRL, 32'h0, 32'h1, "CTRL");
 
+    // The rings of absent egresses keep their reset value, disabled
     note("cells for missing egresses");
     setup_rings(16);
     setup_credits(32);
@@ -2670,7 +2962,8 @@ module hxc_tb;
     set_cells(0);
     drain_cells();
     check_accounting();
-    for (int b = 0; b < SLICES; b += 7) begin
+    check_bad_egresses();
+    for (int b = 0; b < present_slices; b += last) begin
       ahb_write(addr_slice(b, DROP_EGRESS), 32'h0);
       exp_drop_egress[b] = 0;
       ahb_check(addr_slice(b, DROP_EGRESS), 32'h0, 32'hFFFF, "DROP_EGRESS after a write");
@@ -2719,7 +3012,11 @@ module hxc_tb;
   endtask
 
   task automatic test_fairness();
+    int last;
+    int other;
     watchdog_limit = 40000;
+    last = present_slices - 1;
+    other = present_or(6, 1);
     power_up();
     setup_rings(16);
     setup_credits(32);
@@ -2729,21 +3026,37 @@ module hxc_tb;
     // Free entries that name banks must leave those banks free for cells
     for (int t = 0; t < SLOTS; t += 2) begin
       ahb_post(addr_cm(3, t), free_entry((t / 2) % SLICES, t));
-      ahb_post(addr_cm(6, t), free_entry((t / 2 + 3) % SLICES, t));
+      ahb_post(addr_cm(other, t), free_entry((t / 2 + 3) % SLICES, t));
+    end
+
+    // In a smaller build, every fourth slot of egress 0 is a connected entry
+    // naming a missing bank. It sets CAL_ERROR and leaves the slot free for
+    // cells, so the shares below count it like the other free slots. The
+    // odd slots of the other egress name only the banks up to 7, so that
+    // its CAL_ERROR bit comes from those alone.
+    if (present_slices < SLICES) begin
+      note($sformatf("egress 0 names banks %0d to 15 in every fourth slot, egress %0d banks %0d to 7", present_slices,
+                     other, present_slices));
+      for (int t = 0; t < SLOTS; t += 4) begin
+        ahb_post(addr_cm(0, t), cal_entry(present_slices + (t / 4) % (2 * SLICES - present_slices), t));
+        ahb_post(addr_cm(other, t + 1), cal_entry(present_slices + (t / 4) % (SLICES - present_slices), t));
+      end
     end
     ahb_idle_wait();
     swap_and_enable();
     note("banks 0 and 1 send every free cycle to egress 0");
     fairness_window(8'b0000_0011);
-    note("banks 0 and 7 send every free cycle to egress 0");
-    fairness_window(8'b1000_0001);
+    note($sformatf("banks 0 and %0d send every free cycle to egress 0", last));
+    fairness_window(8'b0000_0001 | (SLICES'(1) << last));
     note("every bank sends every free cycle to egress 0");
-    fairness_window(8'b1111_1111);
+    fairness_window(present_mask);
     set_cells(0);
     drain_cells();
     check_accounting();
-    ahb_check(ADDR_CONFLICT, 32'h0, 32'hFF, "CONFLICT");
-    ahb_check(ADDR_CAL_ERROR, 32'h0, 32'hFF, "CAL_ERROR with free entries that name a bank");
+    if (exp_cal_error != (present_slices < SLICES ? 8'h01 | (SLICES'(1) << other) : 8'h00))
+      fail("bench: calendar errors not in the model");
+    ahb_check(ADDR_CONFLICT, 32'(exp_conflict), 32'hFF, "CONFLICT");
+    ahb_check(ADDR_CAL_ERROR, 32'(exp_cal_error), 32'hFF, "CAL_ERROR with free entries that name a bank");
   endtask
 
   // Run egress e at one cell in every slot, with each credit returned in the
@@ -2828,8 +3141,8 @@ module hxc_tb;
     int egress;
     watchdog_limit = 20000;
     power_up();
-    source = $urandom_range(0, SLICES - 1);
-    egress = $urandom_range(0, SLICES - 1);
+    source = $urandom_range(0, present_slices - 1);
+    egress = $urandom_range(0, present_slices - 1);
     note($sformatf("ring %0d/%0d of 256 rows, a cell offered in every cycle", source, egress));
     credit_delay = 1;
     credit_unchecked[egress] = 1'b1;
@@ -2871,7 +3184,7 @@ module hxc_tb;
     longint ready_cycle;
     int memory_id;
     int credit_id;
-    entry_value = cal_entry((slice + entry) % SLICES, entry);
+    entry_value = cal_entry((slice + entry) % present_slices, entry);
     wait_position(8);
     ahb_write(ADDR_SWAP, 32'h1);
     swap_frame = frame_events[0].frame;
@@ -2953,14 +3266,14 @@ module hxc_tb;
     watchdog_limit = 16000;
     power_up();
     ready_after_reset = 1'b1;
-    egress = 6;
+    egress = present_or(6, present_slices - 1);
     setup_rings(32);
     setup_credits(32);
     set_cells(64, '1, ~8'(1 << egress));
 
     note("AHB resets while a connection-memory write waits for a swap");
     reset_during_swap_wait(3, 17, 10 + $urandom_range(0, 3), 0.5, egress, 32'd11, 20);
-    reset_during_swap_wait(5, 200, 25 + $urandom_range(0, 3), 1.75, egress, 32'd45, 12);
+    reset_during_swap_wait(present_or(5, 1), 200, 25 + $urandom_range(0, 3), 1.75, egress, 32'd45, 12);
     reset_during_swap_wait(0, 255, 40 - $urandom_range(0, 3), 3.0, egress, 32'd7, 6);
 
     note("AHB resets in the first data phase cycle of a write, the handshake idle");
@@ -3024,18 +3337,18 @@ module hxc_tb;
     setup_credits(32);
 
     note("ECC_INJECT = 0x000007FF: double error at bit 127 of lane 3");
-    inject_outside(2, 5, 3, 127, 1'b1);
+    inject_outside(2, 5 % present_slices, 3, 127, 1'b1);
 
     // Lane, bit position and double for each further cell
     cases = '{'{0, 72, 0}, '{1, 72, 1}, '{2, 73, 0}, '{3, 79, 1}, '{0, 80, 1}, '{1, 95, 0}, '{2, 100, 1},
               '{3, 111, 0}, '{0, 120, 1}, '{1, 126, 1}, '{2, 126, 0}, '{1, 127, 0}, '{0, 127, 1}};
     note("single and double errors at bit positions 72 to 127");
     foreach (cases[n])
-      inject_outside(n % SLICES, (3 * n + 1) % SLICES, cases[n][0], cases[n][1], cases[n][2] != 0);
+      inject_outside(n % present_slices, (3 * n + 1) % present_slices, cases[n][0], cases[n][1], cases[n][2] != 0);
 
     note("double errors at bit 71 of each lane, which take bits 71 and 0");
     for (int lane = 0; lane < 4; lane++)
-      inject((lane + 4) % SLICES, (2 * lane + 3) % SLICES, lane, 71, 1'b1, 1'b1, 0);
+      inject((lane + 4) % present_slices, (2 * lane + 3) % present_slices, lane, 71, 1'b1, 1'b1, 0);
     check_ecc_counters();
 
     note("traffic after the errors");
@@ -3063,11 +3376,13 @@ module hxc_tb;
   initial begin
     string requested;
     string names[$];
+    read_slices();
     if (!$value$plusargs("test=%s", requested))
       requested = "workload";
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.740;
     split_names(requested, names);
+    note($sformatf("build of %0d slices, AHB_ID 0x%08h", present_slices, ahb_id_value(present_slices)));
     foreach (names[i]) begin
       test_name = names[i];
       if (i > 0)

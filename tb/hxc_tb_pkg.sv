@@ -11,7 +11,6 @@ package hxc_tb_pkg;
   // AHB-side registers
   localparam logic [31:0] ADDR_AHB_STATUS = 32'h0000_0000;
   localparam logic [31:0] ADDR_AHB_ID = 32'h0000_0004;
-  localparam logic [31:0] AHB_ID_VALUE = 32'h4858_0108;
 
   // Spine registers
   localparam logic [31:0] SPINE_BASE = 32'h0000_1000;
@@ -46,6 +45,11 @@ package hxc_tb_pkg;
   localparam byte SLOT_FREE = 0;
   localparam byte SLOT_TDM = 1;
   localparam byte SLOT_SILENT = 2;
+
+  // AHB_ID of a build of a given slice count
+  function automatic logic [31:0] ahb_id_value(int slices);
+    return 32'h4858_0100 | 32'(slices);
+  endfunction
 
   function automatic logic [31:0] addr_credit_init(int egress);
     return SPINE_BASE + 32'h020 + 32'(4 * egress);
