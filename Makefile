@@ -31,12 +31,15 @@ reset-x:
 	@mkdir -p $(CHECKS)/reset_x
 	cd $(CHECKS)/reset_x && $(FOURSTATE_SIM) $(addprefix $(CURDIR)/,$(RESET_X_FILES)) $(FOURSTATE_TOP) reset_x_tb $(FOURSTATE_SEED) 1
 
-# Build of four slices, the fewest accepted, in the four-state simulator. The
-# package is copied with NUM_SLICES changed, and the bench watches the ports
-# of the absent slices.
+# Build of four slices, the fewest accepted, in the four-state simulator.
+# The package is copied with NUM_SLICES changed. A bench of its own watches
+# the ports of the absent slices, and then the main bench runs each test of
+# the design's bench list with +slices set to the same count.
 SMALL_SLICES = 4
 SMALL_DIR = $(CHECKS)/small_build
-SMALL_FILES = $(filter-out rtl/hxc_pkg.sv,$(DESIGN_FILES)) $(MACRO_MODELS) tests/cases/small_build_tb.sv
+SMALL_FILES = $(filter-out rtl/hxc_pkg.sv,$(DESIGN_FILES)) $(MACRO_MODELS)
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/hxc_top.json"))["bench"]["files"]))')
+SMALL_TESTS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("designs/hxc_top.json"))["bench"]["plusargs"]))')
 
 small-build:
 	@mkdir -p $(SMALL_DIR)
@@ -45,12 +48,26 @@ small-build:
 	@grep -q '^  localparam int NUM_SLICES = $(SMALL_SLICES);' $(SMALL_DIR)/hxc_pkg.sv || \
 	  { echo "small-build: no NUM_SLICES = 8 line in rtl/hxc_pkg.sv"; exit 1; }
 	@status=0; \
-	( cd $(SMALL_DIR) && $(FOURSTATE_SIM) hxc_pkg.sv $(addprefix $(CURDIR)/,$(SMALL_FILES)) \
+	( cd $(SMALL_DIR) && $(FOURSTATE_SIM) hxc_pkg.sv $(addprefix $(CURDIR)/,$(SMALL_FILES) tests/cases/small_build_tb.sv) \
 	  $(FOURSTATE_TOP) small_build_tb $(FOURSTATE_SEED) 1 ) > $(SMALL_DIR)/run.log 2>&1 || status=$$?; \
 	cat $(SMALL_DIR)/run.log; \
 	test $$status = 0 || { echo "small-build: simulator exit $$status"; exit 1; }; \
 	grep -q '^SMALL BUILD PASS' $(SMALL_DIR)/run.log && ! grep -q 'SMALL BUILD FAIL' $(SMALL_DIR)/run.log || \
 	  { echo "small-build: no SMALL BUILD PASS line"; exit 1; }
+	@printf '%s\n' $(CURDIR)/$(SMALL_DIR)/hxc_pkg.sv $(addprefix $(CURDIR)/,$(SMALL_FILES) $(BENCH_FILES)) > $(SMALL_DIR)/bench.f
+	@failed=0; \
+	for test in $(SMALL_TESTS); do \
+	  log=$(SMALL_DIR)/bench.$$test.log; status=0; \
+	  ( cd $(SMALL_DIR) && $(BENCH_SIM) bench.f +test=$$test +slices=$(SMALL_SLICES) ) > $$log 2>&1 || status=$$?; \
+	  if test $$status = 0 && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "small-build: bench $$test passed at $(SMALL_SLICES) slices"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "small-build: bench $$test failed at $(SMALL_SLICES) slices (exit $$status), log in $$log"; \
+	    { grep -E 'ERROR|BENCH FAIL|[Ee]rror' $$log || tail -5 $$log; } | head -10; \
+	  fi; \
+	done; \
+	test $$failed = 0 || { echo "small-build: $$failed bench runs failed"; exit 1; }
 
 # Lock, design and bench of each level; the slice is tested by the top's bench
 bench:

@@ -41,10 +41,28 @@ Whole design with 8 slices     172,723     8 x 16,855 + 37,883
 read, because a hardened partition takes no parameter from its parent.
 
 ``make small-build`` builds the design with four slices, the fewest accepted,
-from a copy of the package. Its testbench reads ``AHB_ID`` to confirm the
-count, drives the inputs of slices 4 to 7 at random and fails if any of their
-outputs, scan outputs included, is not 0 at a ``clk_core`` edge. The run lasts
-until every present slice has changed ``ing_frame``.
+from a copy of the package, and runs two testbenches on it in the four-state
+simulator. The first reads ``AHB_ID`` to confirm the count, drives the inputs
+of slices 4 to 7 at random and fails if any of their outputs, scan outputs
+included, is not 0 at a ``clk_core`` edge. It lasts until every present slice
+has changed ``ing_frame``. Then the main testbench runs each of its tests with
+``+slices=4``. It carries TDM words and cells through the four present slices
+with the same checks as at eight, drives the absent slices' inputs at random
+and checks their outputs in every cycle. It also checks what the interface
+states for a smaller build:
+
+* ``CREDIT_INIT``, ``CREDIT`` and ``OCCUPANCY`` of absent egresses and banks
+  read 0, at reset, while cells flow and after writes.
+* Cells for egresses 4 to 15 are counted in ``DROP_EGRESS``, also where the
+  sending slice has the ring of that egress enabled.
+* Connected entries that name banks 4 to 15 leave their slot free for cells
+  and set ``CAL_ERROR``, and the bits of absent egresses stay 0.
+* The register and connection-memory windows of slices 4 to 7 are unmapped.
+
+The spine's ties for absent slices that no port can see are not tested: the
+crossbar's inputs and outputs, the reset stations, the credit charge mark, the
+decode behind the AHB slave's window check, and the read data, notices, credit
+pulses and register responses of absent slices, which the spine never reads.
 
 Data flow
 ---------

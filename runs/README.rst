@@ -154,6 +154,8 @@ Records
   their read-back.
 * ``mutants_03.rst``: both levels' mutant draws after the RTL copies, and
   their survivors.
+* ``bench_03.rst``: the main testbench on a four-slice build, the four
+  faults that it now catches, and the ties that no port can see.
 * ``signoff_07.rst``: ``make signoff`` from a clean checkout of 001217a,
   the slice signed off, the top failed on the trunk's net names, and the
   fixed top's partial run.
